@@ -195,11 +195,15 @@ port-clocks-fault: $(BUILD)/$(PORT_CLOCKS_FROM) $(BUILD)/1_synth.sdc
 
 # SIGN-OFF
 # make signoff rebuilds each revision in REVS to GDS and views, runs the whole sign-off and
-# the project's own scripts on it, and compares the revisions' pins and macros. The wall
-# time of every stage goes to build/signoff/times.txt. Every step runs, and the target
-# fails if any of them failed. SIGNOFF_ARGS passes --record or --release to signoff run.
+# the project's own scripts on it, and compares the revisions' pins and macros. The
+# revisions build side by side, each into build/signoff/REV.log, but the stages that need
+# the most memory (detailed routing at about 27 GB, the ECO's routing, and sign-off) take
+# one lock, so that only one of them runs at a time. Each stage's start, end and wall time
+# (lock wait included) go to build/signoff/times.txt. Every step runs, and the target fails
+# if any of them failed. SIGNOFF_ARGS passes --record or --release to signoff run.
 REVS ?= base final
-SIGNOFF_STAGES := synth floorplan scan place scan_stitch cts route eco final views
+SIGNOFF_STAGES := synth floorplan scan place scan_stitch cts global route eco final views
+HEAVY_STAGES := route eco signoff-revision
 SIGNOFF_ARGS ?=
 SIGNOFF_OUT ?= build/signoff/$(REV)
 DESIGN_FILE := $(if $(filter final,$(REV)),design.final.json,design.json)
@@ -207,17 +211,29 @@ DESIGN_FILE := $(if $(filter final,$(REV)),design.final.json,design.json)
 signoff:
 	mkdir -p build/signoff
 	: > build/signoff/times.txt
-	status=0; \
+	started=$$(date +%s); jobs=; \
 	for rev in $(REVS); do \
-	    for stage in $(SIGNOFF_STAGES) signoff-revision; do \
-	        start=$$(date +%s); \
-	        $(MAKE) $$stage REV=$$rev BUILD=build/$$rev || status=1; \
-	        echo "$$rev $$stage $$(( $$(date +%s) - start )) s" | tee -a build/signoff/times.txt; \
-	    done; \
+	    ( status=0; \
+	      for stage in $(SIGNOFF_STAGES) signoff-revision; do \
+	          lock=; case " $(HEAVY_STAGES) " in *" $$stage "*) lock="flock build/signoff/heavy.lock";; esac; \
+	          start=$$(date +%s); \
+	          $$lock $(MAKE) $$stage REV=$$rev BUILD=build/$$rev || status=1; \
+	          end=$$(date +%s); \
+	          echo "$$rev $$stage $$(date -u -d @$$start +%H:%M:%S) $$(date -u -d @$$end +%H:%M:%S) $$(( end - start )) s" \
+	              >> build/signoff/times.txt; \
+	      done; \
+	      echo "$$rev exit $$status" >> build/signoff/times.txt; \
+	      exit $$status ) > build/signoff/$$rev.log 2>&1 & \
+	    jobs="$$jobs $$!"; \
 	done; \
+	status=0; \
+	for job in $$jobs; do wait $$job || status=1; done; \
+	for rev in $(REVS); do tail -n 40 build/signoff/$$rev.log; done; \
 	if [ "$(words $(REVS))" -gt 1 ]; then \
 	    $(MAKE) compare-coordinates BASE_BUILD=build/base FINAL_BUILD=build/final || status=1; \
 	fi; \
+	echo "all $$(( $$(date +%s) - started )) s, exit $$status" | tee -a build/signoff/times.txt; \
+	cat build/signoff/times.txt; \
 	exit $$status
 
 signoff-revision: $(BUILD)/6_final.gds

@@ -1,10 +1,11 @@
 ROUTE_THREADS ?= 12
 KLAYOUT_VERSION := $(PYTHON_EXE) -c "import klayout.db; print(klayout.db.__version__)"
 
-.PHONY: scan_stitch cts route eco final scan_shift
+.PHONY: scan_stitch cts global route eco final scan_shift
 
 scan_stitch: $(BUILD)/3_scan.odb
 cts: $(BUILD)/4_cts.odb
+global: $(BUILD)/5_global.odb
 route: $(BUILD)/5_route.odb
 eco: $(BUILD)/5_eco.odb
 final: $(BUILD)/6_final.gds

@@ -356,6 +356,77 @@ switch $step {
         estimate_parasitics -placement
         report_clocks "cts: built" slow
 
+        # STRAY REGISTERS
+        # Now and then the builder hangs a register on a net of its last trunk level, among
+        # the leaf buffers that the net drives. The slew step below sizes such a net's driver
+        # but cannot split it, and in the final revision one such register saw 121.6 ps on
+        # these estimates (112 ps at sign-off). A register on a net that also drives tree
+        # buffers or gates, whose clock pin sees more than the limit, therefore moves onto
+        # the nearest buffer leaf of its clock that drives registers only, which is
+        # equivalent: both are ungated branches of one clock. A register within the limit
+        # stays where the builder put it.
+        set strays {}
+        foreach net [$block getNets] {
+            if {[$net getSigType] ne "CLOCK"} continue
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
+            set trunk 0
+            set registers {}
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set master [[$iterm getInst] getMaster]
+                if {[regexp {^(BUF|ICG)} [$master getName]]} {
+                    set trunk 1
+                } elseif {[$master isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
+                    lappend registers $iterm
+                }
+            }
+            if {!$trunk} continue
+            foreach iterm $registers {
+                set pin [get_pins -quiet "[[$iterm getInst] getName]/CLK"]
+                if {$pin ne "" && [get_property $pin slew_max] > $clock_slew_limit} {
+                    lappend strays [list $iterm [$driver getInst] [get_property $pin slew_max]]
+                }
+            }
+        }
+        if {[llength $strays]} {
+            set leaves [leaf_latencies slow]
+            foreach stray $strays {
+                lassign $stray iterm driver slew
+                set clock [lindex [dict get $leaves $driver] 0]
+                set x [[$iterm getBBox] xCenter]
+                set y [[$iterm getBBox] yCenter]
+                set best ""
+                set nearest 1e12
+                dict for {leaf item} $leaves {
+                    if {[lindex $item 0] ne $clock || ![regexp {^BUF} [[$leaf getMaster] getName]]} continue
+                    set pure 1
+                    foreach other [[[$leaf findITerm Y] getNet] getITerms] {
+                        if {[$other isInputSignal] && [regexp {^(BUF|ICG)} [[[$other getInst] getMaster] getName]]} {
+                            set pure 0
+                            break
+                        }
+                    }
+                    if {!$pure} continue
+                    set location [[$leaf findITerm Y] getBBox]
+                    set distance [expr {abs([$location xCenter] - $x) + abs([$location yCenter] - $y)}]
+                    if {$distance < $nearest} {
+                        set best $leaf
+                        set nearest $distance
+                    }
+                }
+                if {$best eq ""} {
+                    utl::error FLW 21 "no buffer leaf of $clock for [[$iterm getInst] getName]"
+                }
+                $iterm disconnect
+                $iterm connect [[$best findITerm Y] getNet]
+                puts [format "cts: register %s at %.1f ps on trunk net of %s moves to leaf %s, %.1f um away" \
+                    [[$iterm getInst] getName] $slew [$driver getName] [$best getName] [expr {$nearest / $dbu}]]
+            }
+            estimate_parasitics -placement
+        }
+        puts "cts: [llength $strays] registers moved off trunk nets"
+
         # LEAF SLEW
         # A driver whose clock pins see more than the limit is sized up, and a largest buffer
         # that still misses it gets a copy for half of its sinks. The builder's last level

@@ -100,7 +100,8 @@ has none.
     make eco           # post-route repair on extracted parasitics (5_eco.odb)
     make final         # database, DEF, netlist, GDS and picture (6_final.*)
     make views         # GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF, SDC by mode
-    make signoff       # both revisions to GDS and views, signoff run and the project's own checks
+    make signoff       # both revisions side by side to GDS and views, signoff run and the
+                       # project's own checks; routing, ECO and sign-off take one lock (memory)
     make signoff REVS=base SIGNOFF_ARGS=--record
     make check-floorplan check-floorplan-fault
     make reset-sim reset-sim-fault reset-paths reset-paths-fault

@@ -67,28 +67,44 @@ $(BUILD)/5_route.odb: $(BUILD)/5_route.key
 # goes on unchanged. Extraction and the reports before and after run with one corner a
 # session, as sign-off does. Where the router stops at a pin without access (DRT-1231),
 # the pin is listed and the detail step runs again, at most three times.
+# A net that the slew repair splits keeps its old extracted load while hold is repaired,
+# so a path that the split makes faster is not seen (final revision, r11: -27.8 ps at an
+# SRAM input after the first round). While the extracted reports after a round still
+# show a miss, another round starts from that round's routed and extracted block, up
+# to ECO_ROUNDS in all; what is left after the last is sign-off's to report.
 ECO = $(OPENROAD) -no_init -exit flow/eco.tcl
-ECO_INPUTS := $(BUILD)/5_route.odb $(BUILD)/1_synth.sdc flow/eco.tcl flow/settings.tcl
+ECO_ROUNDS ?= 3
+ECO_INPUTS := $(BUILD)/5_route.odb $(BUILD)/1_synth.sdc flow/eco.tcl flow/settings.tcl scripts/eco_clean.sh
 
 $(BUILD)/5_eco.key: $(BUILD)/5_route.odb FORCE
-	$(call key,$(ECO_INPUTS),$(OPENROAD_VERSION); echo threads $(ROUTE_THREADS))
+	$(call key,$(ECO_INPUTS),$(OPENROAD_VERSION); echo threads $(ROUTE_THREADS) rounds $(ECO_ROUNDS))
 
 $(BUILD)/5_eco.odb: $(BUILD)/5_eco.key
 	STEP=extract ODB=$(BUILD)/5_route.odb $(ECO) > $(BUILD)/5_eco_extract_route.log 2>&1
 	STEP=report ODB=$(BUILD)/5_route.odb CORNER=slow $(ECO) > $(BUILD)/5_eco_before_slow.log 2>&1
 	STEP=report ODB=$(BUILD)/5_route.odb CORNER=fast $(ECO) > $(BUILD)/5_eco_before_fast.log 2>&1
-	STEP=repair $(ECO) > $(BUILD)/5_eco_repair.log 2>&1
-	rm -f $(BUILD)/5_eco_access.txt
-	for attempt in 1 2 3 4; do \
-	    log=$(BUILD)/5_eco_detail_$$attempt.log; \
-	    if STEP=detail ROUTE_THREADS=$(ROUTE_THREADS) $(ECO) > $$log 2>&1; then break; fi; \
-	    pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log | head -1); \
-	    if [ -z "$$pin" ] || [ $$attempt -eq 4 ]; then echo "ECO detailed route failed, see $$log"; exit 1; fi; \
-	    echo "$$pin" >> $(BUILD)/5_eco_access.txt; \
+	rm -f $(BUILD)/5_eco_round*
+	source=$(BUILD)/5_route.odb; \
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	    suffix=$$( [ $$round -eq 1 ] || echo _round$$round ); \
+	    STEP=repair ODB=$$source $(ECO) > $(BUILD)/5_eco_repair$$suffix.log 2>&1 || exit 1; \
+	    rm -f $(BUILD)/5_eco_access.txt; \
+	    for attempt in 1 2 3 4; do \
+	        log=$(BUILD)/5_eco_detail$${suffix}_$$attempt.log; \
+	        if STEP=detail ROUTE_THREADS=$(ROUTE_THREADS) $(ECO) > $$log 2>&1; then break; fi; \
+	        pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log | head -1); \
+	        if [ -z "$$pin" ] || [ $$attempt -eq 4 ]; then echo "ECO detailed route failed, see $$log"; exit 1; fi; \
+	        echo "$$pin" >> $(BUILD)/5_eco_access.txt; \
+	    done; \
+	    STEP=extract ODB=$(BUILD)/5_eco.odb $(ECO) > $(BUILD)/5_eco_extract$$suffix.log 2>&1 || exit 1; \
+	    STEP=report ODB=$(BUILD)/5_eco.odb CORNER=slow $(ECO) > $(BUILD)/5_eco_after_slow$$suffix.log 2>&1 || exit 1; \
+	    STEP=report ODB=$(BUILD)/5_eco.odb CORNER=fast $(ECO) > $(BUILD)/5_eco_after_fast$$suffix.log 2>&1 || exit 1; \
+	    clean=0; scripts/eco_clean.sh $(BUILD)/5_eco_after_slow$$suffix.log $(BUILD)/5_eco_after_fast$$suffix.log || clean=$$?; \
+	    if [ $$clean -eq 0 ]; then break; elif [ $$clean -ne 1 ]; then exit 1; fi; \
+	    cp $(BUILD)/5_eco.odb $(BUILD)/5_eco_round$$round.odb; \
+	    cp $(BUILD)/5_eco.spef $(BUILD)/5_eco_round$$round.spef; \
+	    source=$(BUILD)/5_eco_round$$round.odb; \
 	done
-	STEP=extract ODB=$(BUILD)/5_eco.odb $(ECO) > $(BUILD)/5_eco_extract.log 2>&1
-	STEP=report ODB=$(BUILD)/5_eco.odb CORNER=slow $(ECO) > $(BUILD)/5_eco_after_slow.log 2>&1
-	STEP=report ODB=$(BUILD)/5_eco.odb CORNER=fast $(ECO) > $(BUILD)/5_eco_after_fast.log 2>&1
 
 # FINAL VIEWS
 FINAL_INPUTS := $(BUILD)/5_eco.odb flow/final.tcl flow/stream_gds.py flow/settings.tcl

@@ -82,10 +82,13 @@ switch $step {
     repair {
         # Both corners are loaded, so that hold buffers at the fast corner keep setup at
         # the slow one. The constraints are read again once the parasitics are in.
+        # The first round starts from the routed block, a later one from the last round's
+        # routed and extracted result (ODB).
         set ::clock_tree_built 1
-        load_design $build/5_route.odb {slow fast} $build/1_synth.sdc
+        set source [expr {[info exists ::env(ODB)] ? $::env(ODB) : "$build/5_route.odb"}]
+        load_design $source {slow fast} $build/1_synth.sdc
         foreach corner {slow fast} {
-            read_spef -corner $corner $build/5_route.spef
+            read_spef -corner $corner [file rootname $source].spef
         }
         read_sdc $build/1_synth.sdc
         report_slack "eco: routed, extracted"

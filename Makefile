@@ -16,7 +16,7 @@ export TMPDIR := /tmp
 
 .PHONY: test reset-sim reset-sim-fault reset-sim-netlist-fault synth floorplan scan place check-floorplan check-floorplan-fault clean FORCE
 .PHONY: signoff signoff-revision netlist-figures-fault check-cts check-final coordinates compare-coordinates compare-coordinates-fault port-clocks port-clocks-fault
-.PHONY: reset-paths reset-paths-fault
+.PHONY: reset-paths reset-paths-fault release
 
 # TESTS
 test:
@@ -200,7 +200,11 @@ port-clocks-fault: $(BUILD)/$(PORT_CLOCKS_FROM) $(BUILD)/1_synth.sdc
 # the most memory (detailed routing at about 27 GB, the ECO's routing, and sign-off) take
 # one lock, so that only one of them runs at a time. Each stage's start, end and wall time
 # (lock wait included) go to build/signoff/times.txt. Every step runs, and the target fails
-# if any of them failed. SIGNOFF_ARGS passes --record or --release to signoff run.
+# if any of them failed. SIGNOFF_ARGS passes --record to signoff run (sign-off refuses
+# --record and --release in one run, since a release compares its figures with the record).
+#
+# make release runs signoff run --release on each revision in REVS, one after the other,
+# on the builds that make signoff left, into build/signoff/REV-release.
 REVS ?= base final
 SIGNOFF_STAGES := synth floorplan scan place scan_stitch cts global route eco final views
 HEAVY_STAGES := route eco signoff-revision
@@ -234,6 +238,16 @@ signoff:
 	fi; \
 	echo "all $$(( $$(date +%s) - started )) s, exit $$status" | tee -a build/signoff/times.txt; \
 	cat build/signoff/times.txt; \
+	exit $$status
+
+release:
+	mkdir -p build/signoff
+	status=0; \
+	for rev in $(REVS); do \
+	    design=design.json; [ $$rev = final ] && design=design.final.json; \
+	    flock build/signoff/heavy.lock signoff run signoff/pbr_decoder.toml -D revision=$$rev -D design_file=$$design \
+	        --out build/signoff/$$rev-release --release || status=1; \
+	done; \
 	exit $$status
 
 signoff-revision: $(BUILD)/6_final.gds

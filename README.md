@@ -102,7 +102,8 @@ has none.
     make views         # GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF, SDC by mode
     make signoff       # both revisions side by side to GDS and views, signoff run and the
                        # project's own checks; routing, ECO and sign-off take one lock (memory)
-    make signoff REVS=base SIGNOFF_ARGS=--record
+    make signoff SIGNOFF_ARGS=--record   # and write the sign-off figures to runs/signoff.csv
+    make release       # signoff run --release on each revision's build (after the above)
     make check-floorplan check-floorplan-fault
     make reset-sim reset-sim-fault reset-paths reset-paths-fault
     make scan_shift port-clocks port-clocks-fault coordinates

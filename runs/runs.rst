@@ -143,3 +143,16 @@ standard cells without taps, fill or macros.
      - 70,902
      - 9,785 (55.8%)
      - r10-clean-make-signoff.rst
+   * - r11
+     - d3b0b67, both revisions, ``make signoff`` from a clean clone
+     - base: routed, ECO, SIGNOFF PASS with the release bars (run of its own);
+       final: routed, ECO left a hold miss; sign-off refused --record with
+       --release
+     - base +3.1; final +8.1 (extracted, after the ECO)
+     - 0
+     - base +2.3 (FF); final -27.8 (FF, four SRAM inputs)
+     - 0
+     - 0 router
+     - base 70,902
+     - base 9,785 (55.8%)
+     - r11-release-attempt.rst

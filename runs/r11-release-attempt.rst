@@ -123,8 +123,9 @@ the target and the route table of lane 0) about 56 ps slower than it is
 after the split: routed and extracted again, the path missed hold by 27.8 ps
 at the fast corner. The ECO now reads its own extracted reports after a
 round and repairs again from that round's block while a miss is left, up to
-three rounds (``scripts/eco_clean.sh``). Run r12 continues the final
-revision from r11's routed database with that change.
+three rounds (``scripts/eco_clean.sh``, 99a3803). Run r12 continued the
+final revision from r11's routed database with that change; the machine was
+stopped during its first ECO round, and it left no figure.
 
 Clock-pin slew and the other checks of the final revision were not judged in
 r11, since its sign-off did not run.

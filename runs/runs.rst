@@ -156,3 +156,14 @@ standard cells without taps, fill or macros.
      - base 70,902
      - base 9,785 (55.8%)
      - r11-release-attempt.rst
+   * - r12
+     - 99a3803, final revision, ``make signoff REVS=final`` on r11's build
+     - cut off by a machine stop in the first ECO round; no figure
+     - not reached
+     - not reached
+     - not reached
+     - r11's
+     - r11's
+     - r11's
+     - r11's
+     - r11-release-attempt.rst (last paragraph of "Final revision")

@@ -10,8 +10,8 @@ from 1.08 to 207.90 um in x and from 1.08 to 138.24 um in y. The outline was
 derived from the base netlist with scan at RTL freeze (plan, "Outline at RTL
 freeze") and is fixed from then on. The base and final revisions have the same
 outline, pins, macro placement and power grid, so the chip sees one footprint.
-The placed databases of both revisions (r09 base, f09 final) carry identical
-die, pin and macro coordinates.
+The placed databases of both revisions (r09 base, f09 final) and their routed
+databases of r11 carry identical die, pin and macro coordinates.
 
 We hand over, for each revision, the netlist, GDS, LEF, Liberty at the slow,
 typical and fast corners, SPEF, and the SDC of each mode (``func`` and
@@ -368,12 +368,15 @@ only in the netlist.
 What is not signed off
 ======================
 
-The base revision is signed off (r09). The final revision is placed in the
-base outline with the base's pins and macros (f09) and taken through global
-routing, but its detailed route, post-route ECO, views and sign-off are open.
-Its clock tree of f09 left port registers up to 38.3 ps from the mean at the
-slow corner, over the 30 ps allowed, which the clock-tree script now prevents
-in a new run.
+The base revision is signed off (r09), and passed again with the release
+bars in r11. The final revision is not signed off. Its last sign-off (f09)
+failed clock-pin slew at the typical corner on 60 pins, and the clock tree
+has changed since. On the current flow it is routed with 0 router violations
+and extracted +7.8 ps setup and +2.7 ps hold before the post-route ECO (r11,
+r13), with port registers within 23.8 ps of the mean after hold repair
+(slow corner, flow view). Its ECO, views and sign-off on the current flow
+are open, so none of its figures in these notes is signed off. Release 1.0
+is not tagged.
 
 Views
 =====

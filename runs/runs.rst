@@ -167,3 +167,15 @@ standard cells without taps, fill or macros.
      - r11's
      - r11's
      - r11-release-attempt.rst (last paragraph of "Final revision")
+   * - r13
+     - 0d7f93b, ``make signoff`` from a clean clone; base stopped in its
+       global route, final on alone
+     - final: routed, stopped in the ECO; no sign-off
+     - final +7.8 (extracted, before the ECO)
+     - 0
+     - final +2.7 (FF, before the ECO)
+     - 0
+     - 0 router
+     - not reached
+     - not reached
+     - r13-final-eco-rounds.rst

@@ -45,22 +45,57 @@ those four, and it fails on a netlist in which one of them holds instead
 **Final revision: not signed off.** Run f09 built it in the base outline with
 the same scripts: pins and macros identical to r09's
 (`scripts/compare_coordinates.sh`), 0 router violations, and no miss in the
-extracted view, so the ECO passed it on unchanged. Its sign-off passed 27
-checks and failed one: clock-pin slew at the typical corner, 112.2 ps against
-60 ps on 60 of 10,536 pins (`runs/f09-final-layout.rst`). 59 of those sit
-behind one gate that took about 40 port registers in one round of the
-clock tree's port-register rule, which now moves at most two a leaf a round
-(9437c2e, after f09). The last one hangs on a level-5 tree net among leaf
-buffers, which the tree's slew step does not split. The item is in
-`signoff/pending`, and the final revision waits for a new run. Release 1.0 is
-not tagged.
+extracted view. Its sign-off passed 27 checks and failed one: clock-pin slew
+at the typical corner, 112.2 ps against 60 ps on 60 of 10,536 pins
+(`runs/f09-final-layout.rst`). The clock tree has changed since: the
+port-register rule moves at most two registers a leaf a round (9437c2e), and
+a register on a trunk net over the slew limit moves to the nearest buffer leaf
+(d3b0b67). Run r11 built the final revision with both changes from a clean
+clone: port registers within 23.8 ps of the mean after hold repair, 0 router
+violations, extracted +7.8 ps setup and +2.7 ps hold before the ECO. Its ECO
+split four nets for slew, and hold repair then timed one split net on its old
+extracted load, so the next extraction showed a hold miss of 27.8 ps at the
+fast corner at four SRAM write-data inputs (`runs/r11-release-attempt.rst`).
+The ECO now repairs again from each round's own extraction while a miss is
+left, up to three rounds (99a3803). Run r13 took the final revision of 0d7f93b
+from a clean clone through the same figures to the ECO, and was stopped in
+it (`runs/r13-final-eco-rounds.rst`). The final revision's views and
+sign-off on the current flow have not run, so its clock-pin slew and every
+other sign-off check are not judged since f09.
+
+**Release 1.0: not tagged.** The release is one `make signoff
+SIGNOFF_ARGS=--record` of both revisions from a clean clone with an empty
+build folder, then `make release`. On r11's machine that run took 3 h 29 min.
+On r13's machine every stage ran 1.7 to 2.3 times slower, and the run was cut
+down to the final revision (`runs/r13-final-eco-rounds.rst`). Since 4bb8c4a
+the sign-off stage no longer waits for the other revision's routing, and the
+two release runs go side by side.
+
+Open items and known weaknesses:
+
+- The final revision is not signed off and release 1.0 is not tagged (above).
+- The ECO's hold repair times a net that its own slew repair split on the
+  net's old extracted load; a further round from a new extraction mends the
+  result, at the cost of that round (r11, 99a3803).
+- From global routing on, the databases of two builds of the same inputs
+  differ in their bytes while every logged figure is equal (r11 against r09).
+- The final revision's drop is smaller than the plan's 8%: 1.9% more cells
+  after synthesis and 50.9% placement utilization, not about 54%
+  (`doc/plan.rst`, "Final revision").
+- 58 of the 96 `cpl0_hdr` and `cpl1_hdr` output registers lie more than 150 um
+  from their pins in r09 (`doc/plan.rst`, "Floorplan", "Regions").
+- The LEF abstract blocks every layer that the block uses except the M7
+  tracks kept for the flit buses; the SRAM macros have typical Liberty only,
+  so every timing model times them at the typical corner; both handed-over
+  SDC files source the sign-off's `sdc.tcl` for the mean clock arrival
+  (`doc/integration.rst`, "Views").
 
 The block is one flat level with no hardened partition, so flat timing across
 a hierarchy does not apply to it.
 
 | target | specification | base revision (r09, RTL b08bf8e) | final revision |
 |---|---|---|---|
-| core clock | 1.0 GHz | setup +3.1 ps at SS, hold +2.3 ps at FF, both modes, extracted (sign-off) | setup +0.4 ps at SS, hold +2.4 ps at FF, both modes, extracted (f09 sign-off) |
+| core clock | 1.0 GHz | setup +3.1 ps at SS, hold +2.3 ps at FF, both modes, extracted (sign-off) | f09 sign-off: setup +0.4 ps at SS, hold +2.4 ps at FF, both modes, extracted; current flow: +7.8 ps and +2.7 ps extracted before the ECO (r11, r13), ECO not finished (r13) |
 | throughput | 2 headers a cycle | 2.00 (sign-off bench; uniform traffic and single flow, credit return delay 0 to 3) | 2.00 on the RTL and on the routed netlist, 2,674 of 17,632 descriptors through 3, 6 and 12 ways (f09 gate simulation, `scripts/netlist_figures.sh`) |
 | latency | at most 13 cycles | 12 | 12 on the RTL and on the routed netlist (f09) |
 | cells | about 50,000 | 62,467 synthesized, 70,902 placed with tree and repair buffers (sign-off); the planned size is corrected to this count (`doc/plan.rst`, "Size") | 63,669 synthesized, 71,920 placed with tree and repair buffers (f09 sign-off) |
@@ -69,8 +104,8 @@ a hierarchy does not apply to it.
 | outline | 3:2, shared | 208.98 x 139.32 um die | same outline; pins and macros identical to r09 by `scripts/compare_coordinates.sh` (f09 placed) |
 | static IR drop | 2% per rail | 1.24% (8.67 mV) at 104.0 mW (sign-off) | 1.24% (8.68 mV) at 104.0 mW (f09 sign-off) |
 | DRC, LVS | clean | 0 markers, LVS pass (sign-off) | 0 markers, LVS pass (f09 sign-off) |
-| port-register skew | 30 ps in the plan, 5% of the period at sign-off | 15.6 ps (sign-off) | 45.1 ps (f09 sign-off), over the plan's 30 ps |
-| clock-pin slew | 60 ps at TT | 43.6 ps (sign-off) | 112.2 ps on 60 pins, failed (f09 sign-off, pending) |
+| port-register skew | 30 ps in the plan, 5% of the period at sign-off | 15.6 ps (sign-off) | 45.1 ps (f09 sign-off), over the plan's 30 ps; current tree 23.8 ps after hold repair, flow view at SS (r11, r13), not signed off |
+| clock-pin slew | 60 ps at TT | 43.6 ps (sign-off) | 112.2 ps on 60 pins, failed (f09 sign-off); the tree changed since (9437c2e, d3b0b67), not judged again |
 | testbench | passes on RTL and netlists | 12 of 12 on the RTL, synthesized and routed netlists (sign-off gate simulation) | 12 of 12 on the RTL, synthesized and routed netlists (f09 sign-off) |
 | coverage | 90% lines and branches | 99.5% and 99.8% (sign-off) | 99.5% and 99.8% (function sign-off of `.ci/run`) |
 | mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 20 of 20 (sign-off) | 30 of 30, 20 of 20 (function sign-off of `.ci/run`) |
@@ -81,15 +116,17 @@ a hierarchy does not apply to it.
 
 The figures of the base column come from run r09 and its sign-off at commit
 320adef, whose scripts run the same commands on r09's inputs as those of this
-commit. The final column comes from run f09 and its sign-off at 884eb71.
-`.ci/run` passed all 11 steps on a clean clone of 884eb71 with an empty home in
-24 min, on a machine shared with a routing run (both revisions' bench, mutants
-and coverage, the flow to placement, reset paths, the reset simulation of the
-synthesized netlist and its fault case, early sign-off and the floorplan
-check).
+commit; r11 (d3b0b67) passed them again with the release bars. The final
+column comes from run f09 and its sign-off at 884eb71, except where a cell
+names r11 (d3b0b67) or r13 (0d7f93b), whose flow figures are not signed off.
+`.ci/run` passed all 11 steps on a clean clone of 0d7f93b with an empty home in
+33 min, on a machine shared with r13's clock-tree stage (both revisions' bench,
+mutants and coverage, the flow to placement, reset paths, the reset simulation
+of the synthesized netlist and its fault case, early sign-off and the
+floorplan check).
 
-`signoff/pending` holds the final revision's one open item. The base revision
-has none.
+`signoff/pending` is empty: the base revision has no open item, and no
+sign-off of the final revision has run on the current flow.
 
 ## Using it
 

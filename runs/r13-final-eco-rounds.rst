@@ -1,6 +1,6 @@
-=====================================================================
+======================================================================
 r13: make signoff from a clean clone, final revision to its ECO rounds
-=====================================================================
+======================================================================
 
 Run r13 started one ``make signoff SIGNOFF_ARGS=--record`` of both revisions
 in a fresh clone of 0d7f93b, with an empty build folder and an empty home, at

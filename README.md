@@ -27,7 +27,10 @@ one after another under `make`, taking the flow changes of the closure work
 before the stage that reads them. Then one `make signoff REVS=base` from a
 clean clone and an empty build folder (r10) ended with `SIGNOFF PASS` and every
 own script passing in 2 h 18 min, with routed and ECO databases byte for byte
-those of r09 (`runs/r10-clean-make-signoff.rst`, stage times there).
+those of r09 (`runs/r10-clean-make-signoff.rst`, stage times there). In r11
+(d3b0b67, a clean clone again), `signoff run --release` on the base, as a run
+of its own, ended `SIGNOFF PASS pbr_decoder-base: 29 passed` with all 17
+recorded figures equal to r09's (`runs/r11-release-attempt.rst`).
 
 The project's own scripts on r09 pass: scan shift, the four-state reset
 simulation of the RTL and of both netlists, reset paths, the floorplan and scan

@@ -135,6 +135,26 @@ switch $step {
         global_route -start_incremental
         repair_design -slew_margin $slew_margin
         est::set_parasitics_src detailed_routing
+
+        # NETS THAT THE SLEW REPAIR CHANGED
+        # A net that the slew repair splits keeps the extracted parasitics of its whole
+        # old route, and its driver would be timed on that load: in r11 a register's
+        # output net kept 16.9 fF of a route that had 0.2 fF left after the split, which
+        # hid a hold miss of 27.8 ps at four SRAM inputs until the next extraction. Every
+        # net whose pins changed, new ones included, is estimated again here.
+        set estimated 0
+        dict for {name pins} [net_state] {
+            if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq $pins} continue
+            set net [get_nets -quiet $name]
+            if {[llength $net] != 1} {
+                utl::error FLW 54 "net $name of the slew repair not found for timing"
+            }
+            est::estimate_parasitic_net $net
+            incr estimated
+        }
+        sta::delays_invalid
+        puts "eco: $estimated nets changed by the slew repair estimated again"
+        report_slack "eco: after slew repair, changed nets estimated"
         repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal
         unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_*}]
         repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin

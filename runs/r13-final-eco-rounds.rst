@@ -77,9 +77,63 @@ three data-slew misses.
 ECO
 ===
 
-The ECO started at 08:40 from the routed block. Its first round's repair
-matched r11's: slew repair inserted 6 buffers on 4 nets and sized one cell,
-hold repair found 26 endpoints and inserted 21 hold buffers, and 68 nets were
-left to route (the view after repair, with the changed nets on their global
-route: +7.8 ps setup, +5.0 ps hold, no slew miss). Its first detailed route
-started at 09:10.
+The ECO ran from 08:40 on the flow of 0d7f93b (rounds while a miss is left,
+99a3803). Times are UTC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+     - result
+   * - extraction and reports of the routed block
+     - 08:40 to 08:45
+     - +7.8 ps setup (SS), +2.7 ps hold (FF), 3 data-slew misses
+   * - round 1, repair
+     - 08:45 to 08:50
+     - slew repair: 6 buffers on 4 nets, 1 cell sized; hold repair: 26
+       endpoints, 21 hold buffers; 68 nets to route; view after repair +7.8 ps
+       setup, +5.0 ps hold, no slew miss
+   * - round 1, detailed route, attempt 1
+     - 08:50 to 09:25
+     - stopped with DRT-1231 at ``u_queue_manager.row_entry[1][484]_reg/SI``
+   * - round 1, detailed route, attempt 2
+     - 09:25 to 10:05
+     - 0 violations, 0 antenna violations, peak 27.7 GB
+   * - round 1, extraction and reports
+     - 10:05 to 10:12
+     - SS: setup +8.1 ps, hold +11.3 ps; FF: setup +82.8 ps, **hold -27.8 ps**
+       on 4 endpoints (TNS -79.2 ps), no slew miss
+   * - round 2, repair
+     - 10:12 to 10:18
+     - hold repair: 8 endpoints, 5 hold buffers, 9 nets to route; view after
+       repair +5.0 ps hold
+   * - round 2, detailed route
+     - from 10:18
+     - stopped at 10:20 (below)
+
+Round 1 ended exactly as r11's ECO: the four hold misses run from
+``g_lane[0].u_lane.tbl_wdata[25]_reg`` to the write-data inputs of lane 0's
+two segment tables, target table and route table (-27.8, -23.4, -14.6 and
+-13.3 ps), through the QN net ``_009581_`` that the slew repair had split.
+
+Estimating the split nets again
+===============================
+
+A probe on r13's routed block (the repair step's commands with reports on
+that net) showed the cause. After ``repair_design`` the net ``_009581_`` still
+carried its extracted wire capacitance of 16.3 fF, although its only loads
+left were an inverter and the new slew buffer 1 to 2 um away, and the path
+to the SRAM inputs still read +27.3 ps of hold. ``est::estimate_parasitic_net``
+on the net gave 0.28 fF. The repair step now estimates every net whose pins
+the slew repair changed, new nets included, and invalidates the delays before
+timing repair (a1c2def). Its repair step on r13's routed block, as a run of
+its own: the 10 changed nets estimated again, the view after the slew repair
+showed hold at -37.1 ps on 8 endpoints (hidden before), hold repair found 32
+endpoints instead of 26 and left +5.0 ps, with 35 cells added instead of 32.
+
+To learn whether that round comes out clean after routing, its detailed
+route started at 10:05 on the same machine, with the DRT-1231 pin of r13's
+first attempt given to it from the start (the flow finds that pin itself in
+a first attempt). Since two ECO routes need about 55 GB together, r13's own
+second round was stopped at 10:20 in favour of it. RESULT_TEXT

@@ -170,10 +170,10 @@ standard cells without taps, fill or macros.
    * - r13
      - 0d7f93b, ``make signoff`` from a clean clone; base stopped in its
        global route, final on alone
-     - final: routed, stopped in the ECO; no sign-off
-     - final +7.8 (extracted, before the ECO)
+     - final: routed, ECO round 1, stopped in round 2; no sign-off
+     - final +8.1 (extracted, after ECO round 1)
      - 0
-     - final +2.7 (FF, before the ECO)
+     - final -27.8 (FF, after ECO round 1, four SRAM inputs)
      - 0
      - 0 router
      - not reached

@@ -136,4 +136,9 @@ To learn whether that round comes out clean after routing, its detailed
 route started at 10:05 on the same machine, with the DRT-1231 pin of r13's
 first attempt given to it from the start (the flow finds that pin itself in
 a first attempt). Since two ECO routes need about 55 GB together, r13's own
-second round was stopped at 10:20 in favour of it. RESULT_TEXT
+second round was stopped at 10:20 in favour of it. The route ended at 10:52
+with 0 violations and 0 antenna violations, and its extraction and reports
+(10:52 to 10:57) read SS: setup +8.1 ps, hold +11.3 ps; FF: setup +82.8 ps,
+hold +5.0 ps; no slew or capacitance miss. ``scripts/eco_clean.sh`` found no
+miss, so the flow of a1c2def ends the ECO after one round on this block. The
+final stage, views and sign-off did not run on it, and it is not kept.

@@ -77,9 +77,12 @@ two release runs go side by side.
 Open items and known weaknesses:
 
 - The final revision is not signed off and release 1.0 is not tagged (above).
-- The ECO's hold repair times a net that its own slew repair split on the
-  net's old extracted load; a further round from a new extraction mends the
-  result, at the cost of that round (r11, 99a3803).
+- The ECO's hold repair timed a net that its own slew repair split on the
+  net's old extracted load (r11, r13 round 1: hold -27.8 ps at FF). Since
+  a1c2def the repair estimates such nets again; on r13's routed final that
+  round came out clean after routing and extraction (+8.1 ps setup at SS,
+  +5.0 ps hold at FF), but no sign-off has run on it yet
+  (`runs/r13-final-eco-rounds.rst`).
 - From global routing on, the databases of two builds of the same inputs
   differ in their bytes while every logged figure is equal (r11 against r09).
 - The final revision's drop is smaller than the plan's 8%: 1.9% more cells

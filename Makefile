@@ -197,20 +197,21 @@ port-clocks-fault: $(BUILD)/$(PORT_CLOCKS_FROM) $(BUILD)/1_synth.sdc
 # make signoff rebuilds each revision in REVS to GDS and views, runs the whole sign-off and
 # the project's own scripts on it, and compares the revisions' pins and macros. The
 # revisions build side by side, each into build/signoff/REV.log, but the stages that need
-# the most memory (detailed routing at about 27 GB and the ECO's routing) take one lock, so
-# that only one of them runs at a time. The sign-off stage (about 10 GB) takes a lock of its
-# own, since signoff run --record writes every revision's rows into one file; it may run
-# beside a routing stage of the other revision. Each stage's start, end and wall time
+# the most memory take one lock, so that only one of them runs at a time: detailed routing
+# (about 27 GB), the ECO's routing, and the sign-off stage, whose checks together held
+# about 20 GB beside a detailed route and got it killed for want of memory (run r14). The
+# lock also keeps signoff run --record of the two revisions, which writes every revision's
+# rows into one file, from running at once. Each stage's start, end and wall time
 # (lock wait included) go to build/signoff/times.txt. Every step runs, and the target fails
 # if any of them failed. SIGNOFF_ARGS passes --record to signoff run (sign-off refuses
 # --record and --release in one run, since a release compares its figures with the record).
 #
-# make release runs signoff run --release on each revision in REVS, side by side, on the
-# builds that make signoff left, into build/signoff/REV-release (log REV-release.log).
-# A release writes no record, so the runs need no lock.
+# make release runs signoff run --release on each revision in REVS, one after the other
+# (each needs about 20 GB), on the builds that make signoff left, into
+# build/signoff/REV-release (log REV-release.log).
 REVS ?= base final
 SIGNOFF_STAGES := synth floorplan scan place scan_stitch cts global route eco final views
-HEAVY_STAGES := route eco
+HEAVY_STAGES := route eco signoff-revision
 SIGNOFF_ARGS ?=
 SIGNOFF_OUT ?= build/signoff/$(REV)
 DESIGN_FILE := $(if $(filter final,$(REV)),design.final.json,design.json)
@@ -223,7 +224,6 @@ signoff:
 	    ( status=0; \
 	      for stage in $(SIGNOFF_STAGES) signoff-revision; do \
 	          lock=; case " $(HEAVY_STAGES) " in *" $$stage "*) lock="flock build/signoff/heavy.lock";; esac; \
-	          case $$stage in signoff-revision) lock="flock build/signoff/signoff.lock";; esac; \
 	          start=$$(date +%s); \
 	          $$lock $(MAKE) $$stage REV=$$rev BUILD=build/$$rev || status=1; \
 	          end=$$(date +%s); \
@@ -246,16 +246,13 @@ signoff:
 
 release:
 	mkdir -p build/signoff
-	jobs=; \
+	status=0; \
 	for rev in $(REVS); do \
 	    design=design.json; [ $$rev = final ] && design=design.final.json; \
 	    signoff run signoff/pbr_decoder.toml -D revision=$$rev -D design_file=$$design \
-	        --out build/signoff/$$rev-release --release > build/signoff/$$rev-release.log 2>&1 & \
-	    jobs="$$jobs $$!"; \
+	        --out build/signoff/$$rev-release --release > build/signoff/$$rev-release.log 2>&1 || status=1; \
+	    tail -n 3 build/signoff/$$rev-release.log; \
 	done; \
-	status=0; \
-	for job in $$jobs; do wait $$job || status=1; done; \
-	for rev in $(REVS); do tail -n 3 build/signoff/$$rev-release.log; done; \
 	exit $$status
 
 signoff-revision: $(BUILD)/6_final.gds

@@ -10,8 +10,9 @@ from 1.08 to 207.90 um in x and from 1.08 to 138.24 um in y. The outline was
 derived from the base netlist with scan at RTL freeze (plan, "Outline at RTL
 freeze") and is fixed from then on. The base and final revisions have the same
 outline, pins, macro placement and power grid, so the chip sees one footprint.
-The placed databases of both revisions (r09 base, f09 final) and their routed
-databases of r11 carry identical die, pin and macro coordinates.
+The placed databases of both revisions (r09 base, f09 final), their routed
+databases of r11, and the base's global-route and the final's final database
+of r14 carry identical die, pin and macro coordinates.
 
 We hand over, for each revision, the netlist, GDS, LEF, Liberty at the slow,
 typical and fast corners, SPEF, and the SDC of each mode (``func`` and
@@ -63,6 +64,33 @@ the same insertion.
 
 The registers of port paths lie within 15.6 ps of the mean, the clock skew is
 83.0 ps and the clock-pin slew at the typical corner is at most 43.6 ps.
+
+The final revision has its own tree, built by the same scripts. Its figures
+come from the sign-off of r14:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (final revision, r14, sign-off)
+     - slow
+     - typical
+     - fast
+   * - ``clk`` mean arrival at the registers
+     - 296.6 ps
+     - 230.9 ps
+     - 193.8 ps
+   * - ``aclk`` mean arrival at the registers
+     - 325.8 ps
+     - 248.1 ps
+     - 208.4 ps
+   * - ``clk`` - ``aclk`` at the port registers (own check)
+     - -22.9 ps
+     -
+     - -9.4 ps
+
+Its port registers lie within 22.2 ps of the mean at the slow corner, the
+clock skew is 84.8 ps and the clock-pin slew at the typical corner is at most
+46.4 ps.
 
 Resets
 ======
@@ -342,7 +370,8 @@ drop of the chip's grid up to those pins adds to the block's own. The chip's
 share must therefore keep the sum within the chip's budget. The routed base
 revision drops 1.24% (8.67 mV) at 104.0 mW on the sustained workload at the
 typical corner, of which 76.6 mW is the SRAMs' own Liberty power (r09,
-sign-off).
+sign-off); the routed final revision drops 1.24% (8.68 mV) at 104.0 mW
+(r14, sign-off).
 
 Scan
 ====
@@ -368,15 +397,17 @@ only in the netlist.
 What is not signed off
 ======================
 
-The base revision is signed off (r09), and passed again with the release
-bars in r11. The final revision is not signed off. Its last sign-off (f09)
-failed clock-pin slew at the typical corner on 60 pins, and the clock tree
-has changed since. On the current flow it is routed with 0 router violations
-and extracted +7.8 ps setup and +2.7 ps hold before the post-route ECO (r11,
-r13), with port registers within 23.8 ps of the mean after hold repair
-(slow corner, flow view). Its ECO, views and sign-off on the current flow
-are open, so none of its figures in these notes is signed off. Release 1.0
-is not tagged.
+Both revisions are signed off: the base in r09 (passed again with the
+release bars in r11), the final in r14 at e6b0ca6, with the same limits, both
+modes and all corners. Not signed off, or not yet run:
+
+- Release 1.0 is not tagged. The release run (``make signoff`` of both
+  revisions from an empty build folder, then ``make release``) has not run to
+  its end, and ``signoff run --release`` has not run on the final revision.
+- The base revision has not been signed off on the current ECO script
+  (a1c2def); its figures in these notes are r09's.
+- The SRAM macros have typical timing only, so every timing model and every
+  path through a macro is an estimate at the slow and fast corners.
 
 Views
 =====

@@ -16,16 +16,16 @@ pbr_decoder-base,timed_endpoints,45971
 pbr_decoder-base,wire_length_um,513219
 pbr_decoder-final,bench_headers_per_cycle,2
 pbr_decoder-final,bench_latency_cycles,12
-pbr_decoder-final,cell_area_um2,9880.49
+pbr_decoder-final,cell_area_um2,9871.49
 pbr_decoder-final,core_area_um2,28367.4
 pbr_decoder-final,die_area_um2,29115.1
 pbr_decoder-final,excepted_endpoints,10
 pbr_decoder-final,exceptions,5
-pbr_decoder-final,hold_slack_ns,0.002385
+pbr_decoder-final,hold_slack_ns,0.005006
 pbr_decoder-final,max_delays_ns,1
 pbr_decoder-final,period_ns,1
-pbr_decoder-final,power_mw,104.001
-pbr_decoder-final,setup_slack_ns,0.000366
+pbr_decoder-final,power_mw,103.969
+pbr_decoder-final,setup_slack_ns,0.00811
 pbr_decoder-final,synth_cells,63669
 pbr_decoder-final,timed_endpoints,45967
-pbr_decoder-final,wire_length_um,516592
+pbr_decoder-final,wire_length_um,516371

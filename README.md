@@ -45,44 +45,44 @@ those flops forced through the first reset cycle. On r09 it resolves exactly
 those four, and it fails on a netlist in which one of them holds instead
 (`make reset-sim-netlist-fault`).
 
-**Final revision: not signed off.** Run f09 built it in the base outline with
-the same scripts: pins and macros identical to r09's
-(`scripts/compare_coordinates.sh`), 0 router violations, and no miss in the
-extracted view. Its sign-off passed 27 checks and failed one: clock-pin slew
-at the typical corner, 112.2 ps against 60 ps on 60 of 10,536 pins
-(`runs/f09-final-layout.rst`). The clock tree has changed since: the
-port-register rule moves at most two registers a leaf a round (9437c2e), and
-a register on a trunk net over the slew limit moves to the nearest buffer leaf
-(d3b0b67). Run r11 built the final revision with both changes from a clean
-clone: port registers within 23.8 ps of the mean after hold repair, 0 router
-violations, extracted +7.8 ps setup and +2.7 ps hold before the ECO. Its ECO
-split four nets for slew, and hold repair then timed one split net on its old
-extracted load, so the next extraction showed a hold miss of 27.8 ps at the
-fast corner at four SRAM write-data inputs (`runs/r11-release-attempt.rst`).
-The ECO now repairs again from each round's own extraction while a miss is
-left, up to three rounds (99a3803). Run r13 took the final revision of 0d7f93b
-from a clean clone through the same figures to the ECO, and was stopped in
-it (`runs/r13-final-eco-rounds.rst`). The final revision's views and
-sign-off on the current flow have not run, so its clock-pin slew and every
-other sign-off check are not judged since f09.
+**Final revision: signed off.** Run r14 ran `make signoff
+SIGNOFF_ARGS=--record` at commit e6b0ca6 and `signoff run` with
+`revision = final` ended `SIGNOFF PASS pbr_decoder-final: 28 passed`, with
+every own script passing (`runs/r14-final-signoff.rst`; figures in
+`runs/signoff.csv`). It is built in the base outline with the same scripts
+and limits: die, 951 pin shapes and 14 macros identical to the base's
+(`scripts/compare_coordinates.sh`). Its post-route ECO needed one round (32
+hold endpoints and 4 slew nets repaired, 0 router violations after it), and
+left setup +8.1 ps at SS and hold +5.0 ps at FF. The clock-pin slew miss of
+the earlier sign-off f09 (112.2 ps on 60 pins) is gone: 46.4 ps at TT, after
+the clock-tree changes 9437c2e and d3b0b67. r14 did not start from an empty
+build folder: it ran in the clone and build folder of r13 (a clean clone of
+0d7f93b), brought forward to e6b0ca6, and `make`, which keys every stage on
+the content of its inputs, reran the final revision from its ECO and the base
+from its global route. Every input of every stage is that of e6b0ca6.
 
 **Release 1.0: not tagged.** The release is one `make signoff
 SIGNOFF_ARGS=--record` of both revisions from a clean clone with an empty
 build folder, then `make release`. On r11's machine that run took 3 h 29 min.
-On r13's machine every stage ran 1.7 to 2.3 times slower, and the run was cut
-down to the final revision (`runs/r13-final-eco-rounds.rst`). Since 4bb8c4a
-the sign-off stage no longer waits for the other revision's routing, and the
-two release runs go side by side.
+On the machine of r13 and r14 every stage ran 1.7 to 2.3 times slower, and
+the run does not fit the time that one run is given there
+(`runs/r13-final-eco-rounds.rst`). In r14 the base's detailed route was
+killed for want of memory while the final's sign-off ran beside it; since
+then the sign-off stage takes the routing lock too, and `make release` runs
+the revisions one after the other (`runs/r14-final-signoff.rst`).
 
 Open items and known weaknesses:
 
-- The final revision is not signed off and release 1.0 is not tagged (above).
-- The ECO's hold repair timed a net that its own slew repair split on the
-  net's old extracted load (r11, r13 round 1: hold -27.8 ps at FF). Since
-  a1c2def the repair estimates such nets again; on r13's routed final that
-  round came out clean after routing and extraction (+8.1 ps setup at SS,
-  +5.0 ps hold at FF), but no sign-off has run on it yet
-  (`runs/r13-final-eco-rounds.rst`).
+- Release 1.0 is not tagged, and `signoff run --release` has not run on the
+  final revision (above).
+- The base revision's sign-off is that of r09 (flow of b08bf8e to 320adef),
+  passed again with the release bars in r11 (d3b0b67). The ECO has changed
+  since (a1c2def: nets split by the slew repair are estimated again), and the
+  base has not been signed off on it.
+- The ECO's detailed route stops with DRT-1231 on
+  `u_queue_manager.row_entry[1][484]_reg/SI` in every final-revision round so
+  far (r11, r13, r14), and the stage then routes again with that pin's net
+  unrouted too: about 45 minutes lost a run on this machine.
 - From global routing on, the databases of two builds of the same inputs
   differ in their bytes while every logged figure is equal (r11 against r09).
 - The final revision's drop is smaller than the plan's 8%: 1.9% more cells
@@ -101,38 +101,37 @@ a hierarchy does not apply to it.
 
 | target | specification | base revision (r09, RTL b08bf8e) | final revision |
 |---|---|---|---|
-| core clock | 1.0 GHz | setup +3.1 ps at SS, hold +2.3 ps at FF, both modes, extracted (sign-off) | f09 sign-off: setup +0.4 ps at SS, hold +2.4 ps at FF, both modes, extracted; current flow: +7.8 ps and +2.7 ps extracted before the ECO (r11, r13), ECO not finished (r13) |
-| throughput | 2 headers a cycle | 2.00 (sign-off bench; uniform traffic and single flow, credit return delay 0 to 3) | 2.00 on the RTL and on the routed netlist, 2,674 of 17,632 descriptors through 3, 6 and 12 ways (f09 gate simulation, `scripts/netlist_figures.sh`) |
-| latency | at most 13 cycles | 12 | 12 on the RTL and on the routed netlist (f09) |
-| cells | about 50,000 | 62,467 synthesized, 70,902 placed with tree and repair buffers (sign-off); the planned size is corrected to this count (`doc/plan.rst`, "Size") | 63,669 synthesized, 71,920 placed with tree and repair buffers (f09 sign-off) |
-| starting utilization | 50% | 50.2% after placement (floorplan check); 53.8% routed | 50.9% after placement; 54.3% routed (f09) |
-| SLVT share | at most 35% of cells | 0.9% (647 of 70,494), routed | 1.1% (808 of 71,512), routed (f09) |
-| outline | 3:2, shared | 208.98 x 139.32 um die | same outline; pins and macros identical to r09 by `scripts/compare_coordinates.sh` (f09 placed) |
-| static IR drop | 2% per rail | 1.24% (8.67 mV) at 104.0 mW (sign-off) | 1.24% (8.68 mV) at 104.0 mW (f09 sign-off) |
-| DRC, LVS | clean | 0 markers, LVS pass (sign-off) | 0 markers, LVS pass (f09 sign-off) |
-| port-register skew | 30 ps in the plan, 5% of the period at sign-off | 15.6 ps (sign-off) | 45.1 ps (f09 sign-off), over the plan's 30 ps; current tree 23.8 ps after hold repair, flow view at SS (r11, r13), not signed off |
-| clock-pin slew | 60 ps at TT | 43.6 ps (sign-off) | 112.2 ps on 60 pins, failed (f09 sign-off); the tree changed since (9437c2e, d3b0b67), not judged again |
-| testbench | passes on RTL and netlists | 12 of 12 on the RTL, synthesized and routed netlists (sign-off gate simulation) | 12 of 12 on the RTL, synthesized and routed netlists (f09 sign-off) |
-| coverage | 90% lines and branches | 99.5% and 99.8% (sign-off) | 99.5% and 99.8% (function sign-off of `.ci/run`) |
-| mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 20 of 20 (sign-off) | 30 of 30, 20 of 20 (function sign-off of `.ci/run`) |
+| core clock | 1.0 GHz | setup +3.1 ps at SS, hold +2.3 ps at FF, both modes, extracted (sign-off) | setup +8.1 ps at SS, hold +5.0 ps at FF, both modes, extracted (r14 sign-off) |
+| throughput | 2 headers a cycle | 2.00 (sign-off bench; uniform traffic and single flow, credit return delay 0 to 3) | 2.00 on the RTL and on the routed netlist, 2,674 of 17,632 descriptors through 3, 6 and 12 ways (r14 sign-off gate simulation, `scripts/netlist_figures.sh`) |
+| latency | at most 13 cycles | 12 | 12 on the RTL and on the routed netlist (r14) |
+| cells | about 50,000 | 62,467 synthesized, 70,902 placed with tree and repair buffers (sign-off); the planned size is corrected to this count (`doc/plan.rst`, "Size") | 63,669 synthesized, 71,809 placed with tree and repair buffers (r14 sign-off) |
+| starting utilization | 50% | 50.2% after placement (floorplan check); 53.8% routed | 50.9% after placement (f09 floorplan check; synthesis and placement scripts unchanged since); 54.3% routed (r14) |
+| SLVT share | at most 35% of cells | 0.9% (647 of 70,494), routed | 0.9% (659 of 71,401), routed (r14) |
+| outline | 3:2, shared | 208.98 x 139.32 um die | same outline; die, pins and macros identical to the base's by `scripts/compare_coordinates.sh` (r14) |
+| static IR drop | 2% per rail | 1.24% (8.67 mV) at 104.0 mW (sign-off) | 1.24% (8.68 mV) at 104.0 mW (r14 sign-off) |
+| DRC, LVS | clean | 0 markers, LVS pass (sign-off) | 0 markers, LVS pass (r14 sign-off) |
+| port-register skew | 30 ps in the plan, 5% of the period at sign-off | 15.6 ps (sign-off) | 22.2 ps at SS, 17.4 ps at TT, 16.8 ps at FF (r14 sign-off) |
+| clock-pin slew | 60 ps at TT | 43.6 ps (sign-off) | 46.4 ps (r14 sign-off); f09's miss of 112.2 ps is gone |
+| testbench | passes on RTL and netlists | 12 of 12 on the RTL, synthesized and routed netlists (sign-off gate simulation) | 12 of 12 on the RTL, synthesized and routed netlists (r14 sign-off) |
+| coverage | 90% lines and branches | 99.5% and 99.8% (sign-off) | 99.5% and 99.8% (r14 sign-off) |
+| mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 20 of 20 (sign-off) | 30 of 30, 20 of 20 (r14 sign-off) |
 | Murphi models | no error | 788,800 and 4,652,988 states, no error, each under 4 minutes (`make model`, b08bf8e) | same models |
-| no control output unknown after reset | four-state simulation | pass on the RTL and on the synthesized and routed netlists, four age-counter flops resolved by proof (r09) | pass on the RTL and the routed netlist, two age-counter flops resolved by proof (f09) |
-| scan shift | every chain | 16 chains of 655 or 656 flops, 4,100 bits (r09) | 16 chains of 658 flops, 4,096 bits (f09) |
-| clk and aclk insertion match | within 30 ps | -14.6 ps at SS and -5.8 ps at FF, extracted (r09) | -22.1 ps at SS, -9.5 ps at FF, extracted (f09) |
+| no control output unknown after reset | four-state simulation | pass on the RTL and on the synthesized and routed netlists, four age-counter flops resolved by proof (r09) | pass on the RTL and the routed netlist, two age-counter flops resolved by proof (r14) |
+| scan shift | every chain | 16 chains of 655 or 656 flops, 4,100 bits (r09) | 16 chains of 658 flops, 4,096 bits (r14) |
+| clk and aclk insertion match | within 30 ps | -14.6 ps at SS and -5.8 ps at FF, extracted (r09) | -22.9 ps at SS, -9.4 ps at FF, extracted (r14) |
 
 The figures of the base column come from run r09 and its sign-off at commit
-320adef, whose scripts run the same commands on r09's inputs as those of this
-commit; r11 (d3b0b67) passed them again with the release bars. The final
-column comes from run f09 and its sign-off at 884eb71, except where a cell
-names r11 (d3b0b67) or r13 (0d7f93b), whose flow figures are not signed off.
+320adef; r11 (d3b0b67) passed them again with the release bars. The ECO
+script has changed since (a1c2def), and the base has not been signed off on
+it (open items above). The final column comes from run r14 and its sign-off
+at e6b0ca6, except the placement utilization, which comes from f09.
 `.ci/run` passed all 11 steps on a clean clone of 0d7f93b with an empty home in
 33 min, on a machine shared with r13's clock-tree stage (both revisions' bench,
 mutants and coverage, the flow to placement, reset paths, the reset simulation
 of the synthesized netlist and its fault case, early sign-off and the
 floorplan check).
 
-`signoff/pending` is empty: the base revision has no open item, and no
-sign-off of the final revision has run on the current flow.
+`signoff/pending` is empty: neither revision has an open sign-off item.
 
 ## Using it
 

@@ -66,7 +66,12 @@ $(BUILD)/5_route.odb: $(BUILD)/5_route.key
 # routed block, and the router then draws the changed nets again; a block with no miss
 # goes on unchanged. Extraction and the reports before and after run with one corner a
 # session, as sign-off does. Where the router stops at a pin without access (DRT-1231),
-# the pin is listed and the detail step runs again, at most three times.
+# the pin is listed and the detail step runs again, at most three times. The pins that
+# the final revision's first round met in r13 and r14 (r11 also stopped once with
+# DRT-1231, on a pin that its record does not name) are listed in
+# flow/eco_access_final.txt and given to the first attempt of the first round, which
+# saves one attempt (44 minutes in r14); a listed pin that is not in the database stops
+# the stage (FLW 53).
 # A net that the slew repair splits keeps its old extracted load while hold is repaired,
 # so a path that the split makes faster is not seen (final revision, r11: -27.8 ps at an
 # SRAM input after the first round). While the extracted reports after a round still
@@ -74,7 +79,8 @@ $(BUILD)/5_route.odb: $(BUILD)/5_route.key
 # to ECO_ROUNDS in all; what is left after the last is sign-off's to report.
 ECO = $(OPENROAD) -no_init -exit flow/eco.tcl
 ECO_ROUNDS ?= 3
-ECO_INPUTS := $(BUILD)/5_route.odb $(BUILD)/1_synth.sdc flow/eco.tcl flow/settings.tcl scripts/eco_clean.sh
+ECO_ACCESS := $(wildcard flow/eco_access_$(REV).txt)
+ECO_INPUTS := $(BUILD)/5_route.odb $(BUILD)/1_synth.sdc flow/eco.tcl flow/settings.tcl scripts/eco_clean.sh $(ECO_ACCESS)
 
 $(BUILD)/5_eco.key: $(BUILD)/5_route.odb FORCE
 	$(call key,$(ECO_INPUTS),$(OPENROAD_VERSION); echo threads $(ROUTE_THREADS) rounds $(ECO_ROUNDS))
@@ -89,6 +95,7 @@ $(BUILD)/5_eco.odb: $(BUILD)/5_eco.key
 	    suffix=$$( [ $$round -eq 1 ] || echo _round$$round ); \
 	    STEP=repair ODB=$$source $(ECO) > $(BUILD)/5_eco_repair$$suffix.log 2>&1 || exit 1; \
 	    rm -f $(BUILD)/5_eco_access.txt; \
+	    if [ $$round -eq 1 ] && [ -n "$(ECO_ACCESS)" ]; then grep -v '^#' $(ECO_ACCESS) > $(BUILD)/5_eco_access.txt; fi; \
 	    for attempt in 1 2 3 4; do \
 	        log=$(BUILD)/5_eco_detail$${suffix}_$$attempt.log; \
 	        if STEP=detail ROUTE_THREADS=$(ROUTE_THREADS) $(ECO) > $$log 2>&1; then break; fi; \

@@ -113,6 +113,15 @@ stand-in commands for ``make`` and ``signoff``: with the new recipe no two
 routing, ECO or sign-off stages overlapped; with the lock taken off the ECO
 and sign-off stages, the same probe reported both overlaps.
 
+A second change saves the ECO's first detailed-route attempt of the final
+revision: the pin of DRT-1231 met in r13 and r14 is listed in
+``flow/eco_access_final.txt``, and its net is unrouted before the first
+attempt, as the second attempt did in both runs (the probe of a1c2def in r13,
+which had the pin from the start, gave the same figures as r14's second
+attempt). Checked with a stand-in for OpenROAD: the first attempt of the
+final's first round sees the pin, the base's sees none. No routing run has
+used it yet.
+
 What r14 does not give
 ======================
 

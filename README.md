@@ -79,10 +79,12 @@ Open items and known weaknesses:
   passed again with the release bars in r11 (d3b0b67). The ECO has changed
   since (a1c2def: nets split by the slew repair are estimated again), and the
   base has not been signed off on it.
-- The ECO's detailed route stops with DRT-1231 on
-  `u_queue_manager.row_entry[1][484]_reg/SI` in every final-revision round so
-  far (r11, r13, r14), and the stage then routes again with that pin's net
-  unrouted too: about 45 minutes lost a run on this machine.
+- The ECO's detailed route stopped with DRT-1231 on
+  `u_queue_manager.row_entry[1][484]_reg/SI` in the final revision's first
+  round in r13 and r14 (and on an unnamed pin in r11), and then routed again
+  with that pin's net unrouted too (44 minutes lost in r14). The pin is now
+  listed in `flow/eco_access_final.txt` for the first attempt; the cause (why
+  the pin loses its access) is not known, and no run has used the list yet.
 - From global routing on, the databases of two builds of the same inputs
   differ in their bytes while every logged figure is equal (r11 against r09).
 - The final revision's drop is smaller than the plan's 8%: 1.9% more cells

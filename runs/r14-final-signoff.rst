@@ -107,6 +107,16 @@ base's route stage therefore failed in this run, so r14's ``make signoff``
 cannot end with status 0, and its ECO stage started the detailed route
 again at 14:30.
 
+The second detailed route took 80 minutes (0 violations, peak 27.1 GB). The
+ECO on the current script (a1c2def) then gave r09's figures: extracted before
+it SS setup -4.7 ps, hold +21.2 ps, FF hold +0.5 ps; 3 slew buffers (the 5
+nets that they changed estimated again), one Vt swap for the setup miss, 36
+hold endpoints and 30 hold buffers, 33 cells added, 69 nets routed (136
+violations after the first pass, 0 at the end, 50 minutes); after it, SS
+setup +3.1 ps, hold +21.2 ps, FF setup +89.9 ps, hold +2.3 ps, no slew or
+capacitance miss, clean after one round. Its final stage, views and
+sign-off started at 17:22.
+
 Change after it: the sign-off stage takes the routing lock as well, and
 ``make release`` runs the revisions one after the other. Checked with
 stand-in commands for ``make`` and ``signoff``: with the new recipe no two

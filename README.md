@@ -77,8 +77,9 @@ Open items and known weaknesses:
   final revision (above).
 - The base revision's sign-off is that of r09 (flow of b08bf8e to 320adef),
   passed again with the release bars in r11 (d3b0b67). The ECO has changed
-  since (a1c2def: nets split by the slew repair are estimated again), and the
-  base has not been signed off on it.
+  since (a1c2def: nets split by the slew repair are estimated again). On it,
+  r14's base ECO gave r09's extracted figures (+3.1 ps setup at SS, +2.3 ps
+  hold at FF), but the base has not been signed off on it.
 - The ECO's detailed route stopped with DRT-1231 on
   `u_queue_manager.row_entry[1][484]_reg/SI` in the final revision's first
   round in r13 and r14 (and on an unnamed pin in r11), and then routed again

@@ -11,8 +11,8 @@ derived from the base netlist with scan at RTL freeze (plan, "Outline at RTL
 freeze") and is fixed from then on. The base and final revisions have the same
 outline, pins, macro placement and power grid, so the chip sees one footprint.
 The placed databases of both revisions (r09 base, f09 final), their routed
-databases of r11, and the base's global-route and the final's final database
-of r14 carry identical die, pin and macro coordinates.
+databases of r11, and their final databases of r14 carry identical die, pin
+and macro coordinates.
 
 We hand over, for each revision, the netlist, GDS, LEF, Liberty at the slow,
 typical and fast corners, SPEF, and the SDC of each mode (``func`` and
@@ -397,15 +397,14 @@ only in the netlist.
 What is not signed off
 ======================
 
-Both revisions are signed off: the base in r09 (passed again with the
-release bars in r11), the final in r14 at e6b0ca6, with the same limits, both
-modes and all corners. Not signed off, or not yet run:
+Both revisions are signed off in r14 at e6b0ca6, with the same limits, both
+modes and all corners; the base's figures there equal those of its first
+sign-off (r09), which r11 passed again with the release bars. Not signed off,
+or not yet run:
 
 - Release 1.0 is not tagged. The release run (``make signoff`` of both
   revisions from an empty build folder, then ``make release``) has not run to
   its end, and ``signoff run --release`` has not run on the final revision.
-- The base revision has not been signed off on the current ECO script
-  (a1c2def); its figures in these notes are r09's.
 - The SRAM macros have typical timing only, so every timing model and every
   path through a macro is an estimate at the slow and fast corners.
 

@@ -182,14 +182,14 @@ standard cells without taps, fill or macros.
    * - r14
      - e6b0ca6, ``make signoff SIGNOFF_ARGS=--record`` on r13's build
        (final from its ECO, base from global routing)
-     - final: ECO in one round, SIGNOFF PASS (28 passed), own scripts pass;
-       base: detailed route killed for want of memory beside the final's
-       sign-off, run again (see the record)
-     - final +8.1 (sign-off)
+     - both: SIGNOFF PASS (28 passed each), own scripts pass, pins and
+       macros identical; base's first detailed route killed for want of
+       memory beside the final's sign-off and run again, so make exits 1
+     - final +8.1, base +3.1 (sign-off)
      - 0
-     - final +5.0 (FF, sign-off)
+     - final +5.0, base +2.3 (FF, sign-off)
      - 0
      - 0 router, 0 DRC markers
-     - final 71,809
-     - final 9,871 (56.1%)
-     - r14-final-signoff.rst
+     - final 71,809; base 70,902
+     - final 9,871 (56.1%); base 9,785 (55.8%)
+     - r14-signoff.rst

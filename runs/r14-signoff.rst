@@ -1,6 +1,6 @@
-=====================================================================
-r14: make signoff of e6b0ca6 on r13's build, final revision signed off
-=====================================================================
+======================================================================
+r14: make signoff of e6b0ca6 on r13's build, both revisions signed off
+======================================================================
 
 Run r14 is one ``make signoff SIGNOFF_ARGS=--record`` of both revisions at
 commit e6b0ca6, started at 11:34 UTC in the clone and build folder of r13
@@ -87,8 +87,8 @@ The project's scripts after it, all passed:
 Coordinates against the base
 ----------------------------
 
-``make signoff`` compares both revisions' final databases at its end. Ahead
-of that, ``scripts/compare_coordinates.sh`` compared the coordinates of the
+``make signoff`` compares both revisions' final databases at its end (below).
+Ahead of that, ``scripts/compare_coordinates.sh`` compared the coordinates of the
 base's global-route database of this run (pins and macros are fixed from the
 floorplan on) with the final's final database: die, 951 pin shapes and 14
 macros identical.
@@ -114,8 +114,31 @@ nets that they changed estimated again), one Vt swap for the setup miss, 36
 hold endpoints and 30 hold buffers, 33 cells added, 69 nets routed (136
 violations after the first pass, 0 at the end, 50 minutes); after it, SS
 setup +3.1 ps, hold +21.2 ps, FF setup +89.9 ps, hold +2.3 ps, no slew or
-capacitance miss, clean after one round. Its final stage, views and
-sign-off started at 17:22.
+capacitance miss, clean after one round. Final stage 52 s, views 525 s.
+
+``signoff run`` with ``revision = base`` and ``--record`` (17:30 to 18:17,
+2,775 s with the project's scripts, on an otherwise idle machine) ended::
+
+    SIGNOFF PASS pbr_decoder-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and wrote the base's 15 figures to ``runs/signoff.csv`` unchanged: every one
+equals r09's (setup +3.07 ps at SS, hold +2.29 ps at FF, 62,467 synthesized
+cells, 104.0 mW). From its report: clock-pin slew 43.6 ps at TT, port
+registers within 15.6 ps at SS, IR drop 1.24% (8.67 mV), coverage 99.5% and
+99.8%, mutants 30 of 30 and 20 of 20. The project's scripts all passed: scan
+shift (16 chains, 4,100 bits), reset simulation of the RTL and of the routed
+netlist (four age-counter flops resolved by proof), reset paths, final check
+(53.8% routed, SLVT 0.9%, 16 chains of 655 or 656 flops), insertion match
+-14.6 ps at SS and -5.8 ps at FF, and the routed netlist's workload figures
+(2.00 headers a cycle, latency 12).
+
+End of the run
+==============
+
+``make compare-coordinates`` on both revisions' final databases: die, 951 pin
+shapes and 14 macros identical. ``make signoff`` ended after 24,161 s with
+exit 1: the only failed step is the base's route stage killed at 14:30
+(above); every later step of both revisions passed.
 
 Change after it: the sign-off stage takes the routing lock as well, and
 ``make release`` runs the revisions one after the other. Checked with

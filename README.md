@@ -30,7 +30,10 @@ own script passing in 2 h 18 min, with routed and ECO databases byte for byte
 those of r09 (`runs/r10-clean-make-signoff.rst`, stage times there). In r11
 (d3b0b67, a clean clone again), `signoff run --release` on the base, as a run
 of its own, ended `SIGNOFF PASS pbr_decoder-base: 29 passed` with all 17
-recorded figures equal to r09's (`runs/r11-release-attempt.rst`).
+recorded figures equal to r09's (`runs/r11-release-attempt.rst`). In r14
+(e6b0ca6, with the current ECO script) the base was signed off again:
+`SIGNOFF PASS pbr_decoder-base: 28 passed`, with every figure that it
+records equal to r09's (`runs/r14-signoff.rst`).
 
 The project's own scripts on r09 pass: scan shift, the four-state reset
 simulation of the RTL and of both netlists, reset paths, the floorplan and scan
@@ -48,7 +51,7 @@ those four, and it fails on a netlist in which one of them holds instead
 **Final revision: signed off.** Run r14 ran `make signoff
 SIGNOFF_ARGS=--record` at commit e6b0ca6 and `signoff run` with
 `revision = final` ended `SIGNOFF PASS pbr_decoder-final: 28 passed`, with
-every own script passing (`runs/r14-final-signoff.rst`; figures in
+every own script passing (`runs/r14-signoff.rst`; figures in
 `runs/signoff.csv`). It is built in the base outline with the same scripts
 and limits: die, 951 pin shapes and 14 macros identical to the base's
 (`scripts/compare_coordinates.sh`). Its post-route ECO needed one round (32
@@ -69,17 +72,12 @@ the run does not fit the time that one run is given there
 (`runs/r13-final-eco-rounds.rst`). In r14 the base's detailed route was
 killed for want of memory while the final's sign-off ran beside it; since
 then the sign-off stage takes the routing lock too, and `make release` runs
-the revisions one after the other (`runs/r14-final-signoff.rst`).
+the revisions one after the other (`runs/r14-signoff.rst`).
 
 Open items and known weaknesses:
 
 - Release 1.0 is not tagged, and `signoff run --release` has not run on the
   final revision (above).
-- The base revision's sign-off is that of r09 (flow of b08bf8e to 320adef),
-  passed again with the release bars in r11 (d3b0b67). The ECO has changed
-  since (a1c2def: nets split by the slew repair are estimated again). On it,
-  r14's base ECO gave r09's extracted figures (+3.1 ps setup at SS, +2.3 ps
-  hold at FF), but the base has not been signed off on it.
 - The ECO's detailed route stopped with DRT-1231 on
   `u_queue_manager.row_entry[1][484]_reg/SI` in the final revision's first
   round in r13 and r14 (and on an unnamed pin in r11), and then routed again
@@ -124,9 +122,8 @@ a hierarchy does not apply to it.
 | clk and aclk insertion match | within 30 ps | -14.6 ps at SS and -5.8 ps at FF, extracted (r09) | -22.9 ps at SS, -9.4 ps at FF, extracted (r14) |
 
 The figures of the base column come from run r09 and its sign-off at commit
-320adef; r11 (d3b0b67) passed them again with the release bars. The ECO
-script has changed since (a1c2def), and the base has not been signed off on
-it (open items above). The final column comes from run r14 and its sign-off
+320adef; r11 (d3b0b67) passed them again with the release bars, and r14
+(e6b0ca6) signed off the same figures on the current scripts. The final column comes from run r14 and its sign-off
 at e6b0ca6, except the placement utilization, which comes from f09.
 `.ci/run` passed all 11 steps on a clean clone of 0d7f93b with an empty home in
 33 min, on a machine shared with r13's clock-tree stage (both revisions' bench,

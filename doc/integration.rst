@@ -404,7 +404,8 @@ or not yet run:
 
 - Release 1.0 is not tagged. The release run (``make signoff`` of both
   revisions from an empty build folder, then ``make release``) has not run to
-  its end, and ``signoff run --release`` has not run on the final revision.
+  its end. ``signoff run --release`` passed on each revision's build as a
+  run of its own (base r11, final r14).
 - The SRAM macros have typical timing only, so every timing model and every
   path through a macro is an estimate at the slow and fast corners.
 

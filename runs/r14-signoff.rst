@@ -159,8 +159,12 @@ What r14 does not give
 ======================
 
 - Release 1.0: r14 reused r13's databases, so it is not the run from an
-  empty build folder that the release needs, and ``signoff run --release``
-  has not run on the final revision.
+  empty build folder that the release needs.
+
+After the run, ``signoff run --release`` on the final revision's r14 build,
+as a run of its own (18:23 to 18:59), ended ``SIGNOFF PASS
+pbr_decoder-final: 29 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults``, with all 17 items of the record check passed.
 
 Picture
 =======

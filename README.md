@@ -76,8 +76,9 @@ the revisions one after the other (`runs/r14-signoff.rst`).
 
 Open items and known weaknesses:
 
-- Release 1.0 is not tagged, and `signoff run --release` has not run on the
-  final revision (above).
+- Release 1.0 is not tagged (above). `signoff run --release` passed on the
+  final revision's r14 build as a run of its own (29 passed, 17 of 17
+  recorded figures equal), and on the base's in r11.
 - The ECO's detailed route stopped with DRT-1231 on
   `u_queue_manager.row_entry[1][484]_reg/SI` in the final revision's first
   round in r13 and r14 (and on an unnamed pin in r11), and then routed again

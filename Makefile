@@ -15,7 +15,7 @@ export BUILD
 export TMPDIR := /tmp
 
 .PHONY: test reset-sim reset-sim-fault reset-sim-netlist-fault synth floorplan scan place check-floorplan check-floorplan-fault clean FORCE
-.PHONY: signoff signoff-revision netlist-figures-fault check-cts check-final coordinates compare-coordinates compare-coordinates-fault port-clocks port-clocks-fault
+.PHONY: signoff signoff-revision signoff-run own-checks netlist-figures-fault check-cts check-final coordinates compare-coordinates compare-coordinates-fault port-clocks port-clocks-fault
 .PHONY: reset-paths reset-paths-fault release
 
 # TESTS
@@ -198,10 +198,12 @@ port-clocks-fault: $(BUILD)/$(PORT_CLOCKS_FROM) $(BUILD)/1_synth.sdc
 # the project's own scripts on it, and compares the revisions' pins and macros. The
 # revisions build side by side, each into build/signoff/REV.log, but the stages that need
 # the most memory take one lock, so that only one of them runs at a time: detailed routing
-# (about 27 GB), the ECO's routing, and the sign-off stage, whose checks together held
-# about 20 GB beside a detailed route and got it killed for want of memory (run r14). The
-# lock also keeps signoff run --record of the two revisions, which writes every revision's
-# rows into one file, from running at once. Each stage's start, end and wall time
+# (about 27 GB), the ECO's routing, and signoff run, whose checks together held about 20 GB
+# beside a detailed route and got it killed for want of memory (run r14). The lock also
+# keeps signoff run --record of the two revisions, which writes every revision's rows into
+# one file, from running at once. The project's own scripts after it (Icarus simulations and
+# single OpenROAD or STA sessions of the block) run outside the lock, which shortens the
+# locked chain by their time (1,671 s for the final revision in r14). Each stage's start, end and wall time
 # (lock wait included) go to build/signoff/times.txt. Every step runs, and the target fails
 # if any of them failed. SIGNOFF_ARGS passes --record to signoff run (sign-off refuses
 # --record and --release in one run, since a release compares its figures with the record).
@@ -210,8 +212,8 @@ port-clocks-fault: $(BUILD)/$(PORT_CLOCKS_FROM) $(BUILD)/1_synth.sdc
 # (each needs about 20 GB), on the builds that make signoff left, into
 # build/signoff/REV-release (log REV-release.log).
 REVS ?= base final
-SIGNOFF_STAGES := synth floorplan scan place scan_stitch cts global route eco final views
-HEAVY_STAGES := route eco signoff-revision
+SIGNOFF_STAGES := synth floorplan scan place scan_stitch cts global route eco final views signoff-run own-checks
+HEAVY_STAGES := route eco signoff-run
 SIGNOFF_ARGS ?=
 SIGNOFF_OUT ?= build/signoff/$(REV)
 DESIGN_FILE := $(if $(filter final,$(REV)),design.final.json,design.json)
@@ -222,7 +224,7 @@ signoff:
 	started=$$(date +%s); jobs=; \
 	for rev in $(REVS); do \
 	    ( status=0; \
-	      for stage in $(SIGNOFF_STAGES) signoff-revision; do \
+	      for stage in $(SIGNOFF_STAGES); do \
 	          lock=; case " $(HEAVY_STAGES) " in *" $$stage "*) lock="flock build/signoff/heavy.lock";; esac; \
 	          start=$$(date +%s); \
 	          $$lock $(MAKE) $$stage REV=$$rev BUILD=build/$$rev || status=1; \
@@ -255,10 +257,20 @@ release:
 	done; \
 	exit $$status
 
-signoff-revision: $(BUILD)/6_final.gds
+# make signoff-revision is the sign-off of one built revision: signoff run, then the
+# project's own scripts, which run even when signoff run fails.
+signoff-revision:
 	status=0; \
+	$(MAKE) signoff-run || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+signoff-run: $(BUILD)/6_final.gds
 	signoff run signoff/pbr_decoder.toml -D revision=$(REV) -D design_file=$(DESIGN_FILE) --out $(SIGNOFF_OUT) \
-	    $(SIGNOFF_ARGS) || status=1; \
+	    $(SIGNOFF_ARGS)
+
+own-checks: $(BUILD)/6_final.gds
+	status=0; \
 	$(MAKE) scan_shift || status=1; \
 	$(MAKE) reset-sim || status=1; \
 	$(MAKE) reset-sim NETLIST=$(BUILD)/6_final.v || status=1; \

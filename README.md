@@ -67,18 +67,23 @@ from its global route. Every input of every stage is that of e6b0ca6.
 **Release 1.0: not tagged.** The release is one `make signoff
 SIGNOFF_ARGS=--record` of both revisions from a clean clone with an empty
 build folder, then `make release`. On r11's machine that run took 3 h 29 min.
-On the machine of r13 and r14 every stage ran 1.7 to 2.3 times slower, and
-the run does not fit the time that one run is given there
-(`runs/r13-final-eco-rounds.rst`). In r14 the base's detailed route was
-killed for want of memory while the final's sign-off ran beside it; since
-then the sign-off stage takes the routing lock too, and `make release` runs
-the revisions one after the other (`runs/r14-signoff.rst`).
+On the machine of r13 to r15 every stage runs 1.7 to 2.3 times slower, and
+the run needs more time than one working period there gives
+(`runs/r13-final-eco-rounds.rst`). Run r15 is that run: it started at
+fa75612 from a clean clone with an empty build folder, built both revisions
+to their detailed routes and the base through its ECO with every figure equal
+to r14's, and was stopped by hand at the start of the final's ECO; the same
+command in the same clone and build folder continues it, rerunning no stage
+that had ended (`runs/r15-release-run.rst`). Since r14 the sign-off run takes
+the routing lock (the base's detailed route of r14 was killed for want of
+memory beside the final's sign-off), the project's own scripts run after it
+outside the lock, and `make release` runs the revisions one after the other.
 
 Open items and known weaknesses:
 
-- Release 1.0 is not tagged (above). `signoff run --release` passed on the
-  final revision's r14 build as a run of its own (29 passed, 17 of 17
-  recorded figures equal), and on the base's in r11.
+- Release 1.0 is not tagged (above); its run r15 is half done. `signoff run
+  --release` passed on the final revision's r14 build as a run of its own (29
+  passed, 17 of 17 recorded figures equal), and on the base's in r11.
 - The ECO's detailed route stopped with DRT-1231 on
   `u_queue_manager.row_entry[1][484]_reg/SI` in the final revision's first
   round in r13 and r14 (and on an unnamed pin in r11), and then routed again
@@ -86,7 +91,10 @@ Open items and known weaknesses:
   listed in `flow/eco_access_final.txt` for the first attempt; the cause (why
   the pin loses its access) is not known, and no run has used the list yet.
 - From global routing on, the databases of two builds of the same inputs
-  differ in their bytes while every logged figure is equal (r11 against r09).
+  differ in their bytes while every logged figure is equal (r11 against r09);
+  in r15 against r14 they differ from placement on (detailed placement
+  mirrored one instance more or less, DPL-0020), with every figure up to the
+  base's ECO equal.
 - The final revision's drop is smaller than the plan's 8%: 1.9% more cells
   after synthesis and 50.9% placement utilization, not about 54%
   (`doc/plan.rst`, "Final revision").

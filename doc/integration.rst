@@ -11,8 +11,8 @@ derived from the base netlist with scan at RTL freeze (plan, "Outline at RTL
 freeze") and is fixed from then on. The base and final revisions have the same
 outline, pins, macro placement and power grid, so the chip sees one footprint.
 The placed databases of both revisions (r09 base, f09 final), their routed
-databases of r11, and their final databases of r14 carry identical die, pin
-and macro coordinates.
+databases of r11, and their final databases of r14 and of r15 (release 1.0)
+carry identical die, pin and macro coordinates.
 
 We hand over, for each revision, the netlist, GDS, LEF, Liberty at the slow,
 typical and fast corners, SPEF, and the SDC of each mode (``func`` and
@@ -66,12 +66,12 @@ The registers of port paths lie within 15.6 ps of the mean, the clock skew is
 83.0 ps and the clock-pin slew at the typical corner is at most 43.6 ps.
 
 The final revision has its own tree, built by the same scripts. Its figures
-come from the sign-off of r14:
+come from the sign-off of r15 (release 1.0), equal to those of r14:
 
 .. list-table::
    :header-rows: 1
 
-   * - figure (final revision, r14, sign-off)
+   * - figure (final revision, r15, sign-off)
      - slow
      - typical
      - fast
@@ -371,7 +371,7 @@ share must therefore keep the sum within the chip's budget. The routed base
 revision drops 1.24% (8.67 mV) at 104.0 mW on the sustained workload at the
 typical corner, of which 76.6 mW is the SRAMs' own Liberty power (r09,
 sign-off); the routed final revision drops 1.24% (8.68 mV) at 104.0 mW
-(r14, sign-off).
+(r15, sign-off, as r14).
 
 Scan
 ====
@@ -397,15 +397,12 @@ only in the netlist.
 What is not signed off
 ======================
 
-Both revisions are signed off in r14 at e6b0ca6, with the same limits, both
-modes and all corners; the base's figures there equal those of its first
-sign-off (r09), which r11 passed again with the release bars. Not signed off,
-or not yet run:
+Both revisions are signed off in r15 at fa75612, the release run of 1.0
+(``make signoff`` of both revisions from an empty build folder, then ``make
+release``), with the same limits, both modes and all corners; the figures
+equal those of r14 (final) and of the first sign-off r09 (base). Not signed
+off:
 
-- Release 1.0 is not tagged. The release run (``make signoff`` of both
-  revisions from an empty build folder, then ``make release``) has not run to
-  its end. ``signoff run --release`` passed on each revision's build as a
-  run of its own (base r11, final r14).
 - The SRAM macros have typical timing only, so every timing model and every
   path through a macro is an estimate at the slow and fast corners.
 

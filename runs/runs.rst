@@ -195,16 +195,16 @@ standard cells without taps, fill or macros.
      - r14-signoff.rst
    * - r15
      - fa75612, ``make signoff SIGNOFF_ARGS=--record`` from a clean clone
-       and an empty build folder (release run of 1.0)
-     - first part: both revisions to detailed routing and the base through
-       its ECO, every figure equal to r14's; stopped by hand at 00:52,
-       5 min into the final's ECO (5 h 18 min after the start), to be
-       continued in the same build folder
-     - base +3.1 after its ECO (extracted, flow view)
+       and an empty build folder, then ``make release`` (release run of 1.0)
+     - both: SIGNOFF PASS (28 passed each; --release 29 passed each), own
+       scripts pass, pins and macros identical, runs/signoff.csv rewritten
+       unchanged; make signoff 7 h 13 min in two parts (stopped by hand at
+       the final's ECO and continued in the same build folder)
+     - final +8.1, base +3.1 (sign-off)
      - 0
-     - base +2.3 (FF, flow view)
+     - final +5.0, base +2.3 (FF, sign-off)
      - 0
-     - 0 router (both detailed routes)
-     - not yet
-     - not yet
+     - 0 router, 0 DRC markers
+     - final 71,809; base 70,902
+     - final 9,871 (56.1%); base 9,785 (55.8%)
      - r15-release-run.rst

@@ -9,7 +9,7 @@ traffic on one link, rewrites the header to port-based form and presents it to
 the switch core. It is built as one flat ASAP7 block at 1.0 GHz with 14 SRAM
 macros, in a base revision and a final revision that share one outline.
 
-![routed base revision](runs/base_route.png)
+![routed base revision, run r15](runs/r15_base_route.png)
 
 ## Status
 
@@ -33,7 +33,10 @@ of its own, ended `SIGNOFF PASS pbr_decoder-base: 29 passed` with all 17
 recorded figures equal to r09's (`runs/r11-release-attempt.rst`). In r14
 (e6b0ca6, with the current ECO script) the base was signed off again:
 `SIGNOFF PASS pbr_decoder-base: 28 passed`, with every figure that it
-records equal to r09's (`runs/r14-signoff.rst`).
+records equal to r09's (`runs/r14-signoff.rst`), and in r15, the release run
+of 1.0 (fa75612, from a clean clone and an empty build folder), once more:
+`SIGNOFF PASS pbr_decoder-base: 28 passed`, then 29 passed with `--release`,
+every figure equal to r09's (`runs/r15-release-run.rst`).
 
 The project's own scripts on r09 pass: scan shift, the four-state reset
 simulation of the RTL and of both netlists, reset paths, the floorplan and scan
@@ -62,39 +65,54 @@ the clock-tree changes 9437c2e and d3b0b67. r14 did not start from an empty
 build folder: it ran in the clone and build folder of r13 (a clean clone of
 0d7f93b), brought forward to e6b0ca6, and `make`, which keys every stage on
 the content of its inputs, reran the final revision from its ECO and the base
-from its global route. Every input of every stage is that of e6b0ca6.
+from its global route. Every input of every stage is that of e6b0ca6. Run
+r15 (fa75612, the release run, from a clean clone and an empty build folder)
+signed it off again with every figure equal to r14's: `SIGNOFF PASS
+pbr_decoder-final: 28 passed`, then 29 passed with `--release`
+(`runs/r15-release-run.rst`).
 
-**Release 1.0: not tagged.** The release is one `make signoff
+**Release 1.0: tagged `v1.0`.** The release is one `make signoff
 SIGNOFF_ARGS=--record` of both revisions from a clean clone with an empty
-build folder, then `make release`. On r11's machine that run took 3 h 29 min.
-On the machine of r13 to r15 every stage runs 1.7 to 2.3 times slower, and
-the run needs more time than one working period there gives
-(`runs/r13-final-eco-rounds.rst`). Run r15 is that run: it started at
-fa75612 from a clean clone with an empty build folder, built both revisions
-to their detailed routes and the base through its ECO with every figure equal
-to r14's, and was stopped by hand at the start of the final's ECO; the same
-command in the same clone and build folder continues it, rerunning no stage
-that had ended (`runs/r15-release-run.rst`). Since r14 the sign-off run takes
-the routing lock (the base's detailed route of r14 was killed for want of
-memory beside the final's sign-off), the project's own scripts run after it
-outside the lock, and `make release` runs the revisions one after the other.
+build folder, then `make release`. Run r15 is that run, at fa75612: the locked
+limits' rsync dry run listed no file, `make signoff` exited 0 with `SIGNOFF
+PASS` on both revisions (28 passed each), every own script passing and both
+revisions' die, 951 pin shapes and 14 macros identical, and `--record`
+rewrote `runs/signoff.csv` byte for byte as committed. `make release` then
+ended `SIGNOFF PASS pbr_decoder-base: 29 passed` and `SIGNOFF PASS
+pbr_decoder-final: 29 passed`, with all 17 recorded figures of each equal.
+`v1.0` is the commit that lands the record of r15; between fa75612 and it
+only the README, the integration notes and the files under `runs/` change.
+On the machine of r13 to r15 every stage runs 1.7 to 2.3 times slower than on
+r11's, and `make signoff` took 7 h 13 min of machine time, more than one
+working period: it was stopped by hand 5 h 18 min in, at
+the start of the final's ECO, and continued by the same command in the same
+clone and build folder, where `make`, keyed on the content of each stage's
+inputs, reran no stage that had ended (`runs/r15-release-run.rst`). The
+routing, ECO and sign-off stages take one lock (the base's detailed route of
+r14 was killed for want of memory beside the final's sign-off), the project's
+own scripts run after `signoff run` outside the lock, and `make release` runs
+the revisions one after the other.
 
 Open items and known weaknesses:
 
-- Release 1.0 is not tagged (above); its run r15 is half done. `signoff run
-  --release` passed on the final revision's r14 build as a run of its own (29
-  passed, 17 of 17 recorded figures equal), and on the base's in r11.
 - The ECO's detailed route stopped with DRT-1231 on
   `u_queue_manager.row_entry[1][484]_reg/SI` in the final revision's first
   round in r13 and r14 (and on an unnamed pin in r11), and then routed again
   with that pin's net unrouted too (44 minutes lost in r14). The pin is now
-  listed in `flow/eco_access_final.txt` for the first attempt; the cause (why
-  the pin loses its access) is not known, and no run has used the list yet.
+  listed in `flow/eco_access_final.txt`, and its net is unrouted before the
+  first attempt: in r15, the first run to use the list, the first attempt
+  routed with 0 violations in 34 minutes. Why that pin loses its access point
+  is not known, and another pin may do the same after a different repair.
 - From global routing on, the databases of two builds of the same inputs
   differ in their bytes while every logged figure is equal (r11 against r09);
   in r15 against r14 they differ from placement on (detailed placement
-  mirrored one instance more or less, DPL-0020), with every figure up to the
-  base's ECO equal.
+  mirrored one instance more or less, DPL-0020), with every figure of both
+  revisions equal through sign-off.
+- On this machine a release run from an empty build folder (`make signoff`,
+  7 h 13 min in r15, then `make release`, 49 min) does not fit one working
+  period; r15 ran in two parts, continued in the same build folder. The
+  routing, ECO and sign-off stages of the two revisions run one at a time
+  under one lock, for memory (peak 28.1 GB in a detailed route).
 - The final revision's drop is smaller than the plan's 8%: 1.9% more cells
   after synthesis and 50.9% placement utilization, not about 54%
   (`doc/plan.rst`, "Final revision").
@@ -111,29 +129,32 @@ a hierarchy does not apply to it.
 
 | target | specification | base revision (r09, RTL b08bf8e) | final revision |
 |---|---|---|---|
-| core clock | 1.0 GHz | setup +3.1 ps at SS, hold +2.3 ps at FF, both modes, extracted (sign-off) | setup +8.1 ps at SS, hold +5.0 ps at FF, both modes, extracted (r14 sign-off) |
-| throughput | 2 headers a cycle | 2.00 (sign-off bench; uniform traffic and single flow, credit return delay 0 to 3) | 2.00 on the RTL and on the routed netlist, 2,674 of 17,632 descriptors through 3, 6 and 12 ways (r14 sign-off gate simulation, `scripts/netlist_figures.sh`) |
-| latency | at most 13 cycles | 12 | 12 on the RTL and on the routed netlist (r14) |
-| cells | about 50,000 | 62,467 synthesized, 70,902 placed with tree and repair buffers (sign-off); the planned size is corrected to this count (`doc/plan.rst`, "Size") | 63,669 synthesized, 71,809 placed with tree and repair buffers (r14 sign-off) |
-| starting utilization | 50% | 50.2% after placement (floorplan check); 53.8% routed | 50.9% after placement (f09 floorplan check; synthesis and placement scripts unchanged since); 54.3% routed (r14) |
-| SLVT share | at most 35% of cells | 0.9% (647 of 70,494), routed | 0.9% (659 of 71,401), routed (r14) |
-| outline | 3:2, shared | 208.98 x 139.32 um die | same outline; die, pins and macros identical to the base's by `scripts/compare_coordinates.sh` (r14) |
-| static IR drop | 2% per rail | 1.24% (8.67 mV) at 104.0 mW (sign-off) | 1.24% (8.68 mV) at 104.0 mW (r14 sign-off) |
-| DRC, LVS | clean | 0 markers, LVS pass (sign-off) | 0 markers, LVS pass (r14 sign-off) |
-| port-register skew | 30 ps in the plan, 5% of the period at sign-off | 15.6 ps (sign-off) | 22.2 ps at SS, 17.4 ps at TT, 16.8 ps at FF (r14 sign-off) |
-| clock-pin slew | 60 ps at TT | 43.6 ps (sign-off) | 46.4 ps (r14 sign-off); f09's miss of 112.2 ps is gone |
-| testbench | passes on RTL and netlists | 12 of 12 on the RTL, synthesized and routed netlists (sign-off gate simulation) | 12 of 12 on the RTL, synthesized and routed netlists (r14 sign-off) |
-| coverage | 90% lines and branches | 99.5% and 99.8% (sign-off) | 99.5% and 99.8% (r14 sign-off) |
-| mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 20 of 20 (sign-off) | 30 of 30, 20 of 20 (r14 sign-off) |
+| core clock | 1.0 GHz | setup +3.1 ps at SS, hold +2.3 ps at FF, both modes, extracted (sign-off) | setup +8.1 ps at SS, hold +5.0 ps at FF, both modes, extracted (r15 sign-off) |
+| throughput | 2 headers a cycle | 2.00 (sign-off bench; uniform traffic and single flow, credit return delay 0 to 3) | 2.00 on the RTL and on the routed netlist, 2,674 of 17,632 descriptors through 3, 6 and 12 ways (r15 sign-off gate simulation, `scripts/netlist_figures.sh`) |
+| latency | at most 13 cycles | 12 | 12 on the RTL and on the routed netlist (r15) |
+| cells | about 50,000 | 62,467 synthesized, 70,902 placed with tree and repair buffers (sign-off); the planned size is corrected to this count (`doc/plan.rst`, "Size") | 63,669 synthesized, 71,809 placed with tree and repair buffers (r15 sign-off) |
+| starting utilization | 50% | 50.2% after placement (floorplan check); 53.8% routed | 50.9% after placement (f09 floorplan check; synthesis and placement scripts unchanged since); 54.3% routed (r15) |
+| SLVT share | at most 35% of cells | 0.9% (647 of 70,494), routed | 0.9% (659 of 71,401), routed (r15) |
+| outline | 3:2, shared | 208.98 x 139.32 um die | same outline; die, pins and macros identical to the base's by `scripts/compare_coordinates.sh` (r15) |
+| static IR drop | 2% per rail | 1.24% (8.67 mV) at 104.0 mW (sign-off) | 1.24% (8.68 mV) at 104.0 mW (r15 sign-off) |
+| DRC, LVS | clean | 0 markers, LVS pass (sign-off) | 0 markers, LVS pass (r15 sign-off) |
+| port-register skew | 30 ps in the plan, 5% of the period at sign-off | 15.6 ps (sign-off) | 22.2 ps at SS, 17.4 ps at TT, 16.8 ps at FF (r15 sign-off) |
+| clock-pin slew | 60 ps at TT | 43.6 ps (sign-off) | 46.4 ps (r15 sign-off); f09's miss of 112.2 ps is gone |
+| testbench | passes on RTL and netlists | 12 of 12 on the RTL, synthesized and routed netlists (sign-off gate simulation) | 12 of 12 on the RTL, synthesized and routed netlists (r15 sign-off) |
+| coverage | 90% lines and branches | 99.5% and 99.8% (sign-off) | 99.5% and 99.8% (r15 sign-off) |
+| mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 20 of 20 (sign-off) | 30 of 30, 20 of 20 (r15 sign-off) |
 | Murphi models | no error | 788,800 and 4,652,988 states, no error, each under 4 minutes (`make model`, b08bf8e) | same models |
-| no control output unknown after reset | four-state simulation | pass on the RTL and on the synthesized and routed netlists, four age-counter flops resolved by proof (r09) | pass on the RTL and the routed netlist, two age-counter flops resolved by proof (r14) |
-| scan shift | every chain | 16 chains of 655 or 656 flops, 4,100 bits (r09) | 16 chains of 658 flops, 4,096 bits (r14) |
-| clk and aclk insertion match | within 30 ps | -14.6 ps at SS and -5.8 ps at FF, extracted (r09) | -22.9 ps at SS, -9.4 ps at FF, extracted (r14) |
+| no control output unknown after reset | four-state simulation | pass on the RTL and on the synthesized and routed netlists, four age-counter flops resolved by proof (r09) | pass on the RTL and the routed netlist, two age-counter flops resolved by proof (r15) |
+| scan shift | every chain | 16 chains of 655 or 656 flops, 4,100 bits (r09) | 16 chains of 658 flops, 4,096 bits (r15) |
+| clk and aclk insertion match | within 30 ps | -14.6 ps at SS and -5.8 ps at FF, extracted (r09) | -22.9 ps at SS, -9.4 ps at FF, extracted (r15) |
 
 The figures of the base column come from run r09 and its sign-off at commit
-320adef; r11 (d3b0b67) passed them again with the release bars, and r14
-(e6b0ca6) signed off the same figures on the current scripts. The final column comes from run r14 and its sign-off
-at e6b0ca6, except the placement utilization, which comes from f09.
+320adef; r11 (d3b0b67) passed them again with the release bars, r14 (e6b0ca6)
+signed off the same figures on the current scripts, and r15 (fa75612, the
+release run of 1.0) signed them off and passed them with the release bars once
+more. The final column comes from run r15 and its sign-off at fa75612, whose
+figures are all equal to r14's (e6b0ca6), except the placement utilization,
+which comes from f09.
 `.ci/run` passed all 11 steps on a clean clone of 0d7f93b with an empty home in
 33 min, on a machine shared with r13's clock-tree stage (both revisions' bench,
 mutants and coverage, the flow to placement, reset paths, the reset simulation

@@ -16,7 +16,7 @@ export TMPDIR := /tmp
 
 .PHONY: test reset-sim reset-sim-fault reset-sim-netlist-fault synth floorplan scan place check-floorplan check-floorplan-fault clean FORCE
 .PHONY: signoff signoff-revision signoff-run own-checks netlist-figures-fault check-cts check-final coordinates compare-coordinates compare-coordinates-fault port-clocks port-clocks-fault
-.PHONY: reset-paths reset-paths-fault release
+.PHONY: reset-paths reset-paths-fault release base-unchanged-fault
 
 # TESTS
 test:
@@ -126,6 +126,31 @@ reset-sim-netlist-fault: $(BUILD)/1_synth.v
 	test $$status -eq 1 && grep -q '^no reset u_hop_select.age_c\[0\]\[8\]_reg$$' build/reset_sim/hold/proof.txt \
 	    && grep -q '^RESET X FAIL' build/reset_sim/hold/forced.log
 	@echo "reset-sim-netlist-fault: the check fails on a netlist whose age_c[0][8] holds as it must"
+
+# BASE NETLIST UNCHANGED BY THE FINAL REVISION
+# scripts/base_unchanged.sh must fail on a copy of the synthesized netlist with two gates'
+# functions exchanged (cell counts kept, so only the proof can see it) and on a copy with
+# one inverter upsized (function kept, so only the cell counts can see it).
+BASE_UNCHANGED_FAULT = $(BUILD)/base_unchanged_fault
+
+base-unchanged-fault: $(BUILD)/1_synth.v
+	mkdir -p $(BASE_UNCHANGED_FAULT)
+	awk '!a && /^  NAND2x1_ASAP7_75t_L /{sub(/NAND2x1_/, "NOR2x1_"); a = 1; print; next} \
+	     !b && /^  NOR2x1_ASAP7_75t_L /{sub(/NOR2x1_/, "NAND2x1_"); b = 1} {print}' \
+	    $< > $(BASE_UNCHANGED_FAULT)/swapped.v
+	awk '!a && /^  INVx1_ASAP7_75t_L /{sub(/INVx1_/, "INVx2_"); a = 1} {print}' \
+	    $< > $(BASE_UNCHANGED_FAULT)/upsized.v
+	status=0; scripts/base_unchanged.sh $< $(BASE_UNCHANGED_FAULT)/swapped.v $(BASE_UNCHANGED_FAULT)/swapped \
+	    > $(BASE_UNCHANGED_FAULT)/swapped.log || status=$$?; \
+	cat $(BASE_UNCHANGED_FAULT)/swapped.log; \
+	test $$status -eq 1 && grep -q '^PASS cells by type' $(BASE_UNCHANGED_FAULT)/swapped.log \
+	    && grep -q '^FAIL equivalence' $(BASE_UNCHANGED_FAULT)/swapped.log
+	status=0; scripts/base_unchanged.sh $< $(BASE_UNCHANGED_FAULT)/upsized.v $(BASE_UNCHANGED_FAULT)/upsized \
+	    > $(BASE_UNCHANGED_FAULT)/upsized.log || status=$$?; \
+	cat $(BASE_UNCHANGED_FAULT)/upsized.log; \
+	test $$status -eq 1 && grep -q '^FAIL cells INVx1_ASAP7_75t_L: ' $(BASE_UNCHANGED_FAULT)/upsized.log \
+	    && grep -q '^FAIL base netlist changed' $(BASE_UNCHANGED_FAULT)/upsized.log
+	@echo "base-unchanged-fault: the check fails on a netlist with two gates exchanged and on one with an inverter upsized, as it must"
 
 # RESET PATHS
 # In functional mode the reset pins may reach only the D pins of the first synchronizer

@@ -208,3 +208,18 @@ standard cells without taps, fill or macros.
      - final 71,809; base 70,902
      - final 9,871 (56.1%); base 9,785 (55.8%)
      - r15-release-run.rst
+   * - r16
+     - adbf1ac and 6882ee2; v1.0 (571c2f0) with and without the drop's
+       RTL, ``make synth REV=base`` and ``scripts/base_unchanged.sh``
+     - base netlist unchanged by the drop: both pairs byte for byte equal,
+       same cells by type, equivalence proven; the check fails on two bad
+       copies (``make base-unchanged-fault``)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - synthesized: 72,999 (24 windows, 6882ee2); 62,481 (v1.0), Yosys
+       ``stat``
+     - not run
+     - r16-base-unchanged.rst

@@ -80,8 +80,10 @@ revisions' die, 951 pin shapes and 14 macros identical, and `--record`
 rewrote `runs/signoff.csv` byte for byte as committed. `make release` then
 ended `SIGNOFF PASS pbr_decoder-base: 29 passed` and `SIGNOFF PASS
 pbr_decoder-final: 29 passed`, with all 17 recorded figures of each equal.
-`v1.0` is the commit that lands the record of r15; between fa75612 and it
-only the README, the integration notes and the files under `runs/` change.
+`v1.0` is commit 571c2f0, which lands the record of r15; between fa75612 and
+it only the README, the integration notes and the files under `runs/` change.
+Since `v1.0` only a check's fault case, its run record (r16) and documents
+have changed; no stage's input has.
 On the machine of r13 to r15 every stage runs 1.7 to 2.3 times slower than on
 r11's, and `make signoff` took 7 h 13 min of machine time, more than one
 working period: it was stopped by hand 5 h 18 min in, at
@@ -155,11 +157,19 @@ release run of 1.0) signed them off and passed them with the release bars once
 more. The final column comes from run r15 and its sign-off at fa75612, whose
 figures are all equal to r14's (e6b0ca6), except the placement utilization,
 which comes from f09.
-`.ci/run` passed all 11 steps on a clean clone of 0d7f93b with an empty home in
-33 min, on a machine shared with r13's clock-tree stage (both revisions' bench,
-mutants and coverage, the flow to placement, reset paths, the reset simulation
-of the synthesized netlist and its fault case, early sign-off and the
-floorplan check).
+`.ci/run` passed all 11 steps on a clean clone of `v1.0` (571c2f0) with an
+empty home in 29 min 17 s, on a machine shared with the synthesis runs of r16
+(both revisions' bench, mutants and coverage, the flow to placement, reset
+paths, the reset simulation of the synthesized netlist and its fault case,
+early sign-off and the floorplan check).
+
+The base revision's netlist is not changed by the final drop: with the drop's
+code removed from the RTL of `v1.0`, `make synth REV=base` writes the same
+netlist byte for byte (62,481 cells by Yosys `stat`), and
+`scripts/base_unchanged.sh` proves the two equivalent; the same holds for the
+commits before and after the drop as it landed (r16,
+`runs/r16-base-unchanged.rst`). The check fails on a netlist with two gates
+exchanged and on one with an inverter upsized (`make base-unchanged-fault`).
 
 `signoff/pending` is empty: neither revision has an open sign-off item.
 
@@ -184,6 +194,7 @@ floorplan check).
     signoff run signoff/pbr_decoder.toml -D revision=final -D design_file=design.final.json \
         --only lock,design,bench --out build/fn_final
     scripts/base_unchanged.sh BEFORE.v AFTER.v   # two base netlists: same cells, proven equal
+    make base-unchanged-fault                   # that check on two bad copies of build/base/1_synth.v
 
 `REV=final` selects the final revision (3-, 6- and 12-way interleave) for every
 target; both revisions read one outline. `make views` writes the hand-off

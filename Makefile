@@ -128,7 +128,7 @@ test-eco-fault:
 # Synthesis of the patched RTL with the released flow, into build/eco-REV-synth.
 ECO_SYNTH_BUILD = build/eco-$(REV)-synth
 
-synth-eco: eco-src
+synth-eco: $(if $(ECO_SRC_READY),,eco-src)
 	$(MAKE) synth REV=$(REV) BUILD=$(ECO_SYNTH_BUILD) RTL="$(addprefix $(ECO_SRC)/,$(RTL))"
 
 # FLOORPLAN
@@ -282,7 +282,11 @@ port-clocks-fault: $(BUILD)/$(PORT_CLOCKS_FROM) $(BUILD)/1_synth.sdc
 
 # SIGN-OFF
 # make signoff rebuilds each revision in REVS to GDS and views, runs the whole sign-off and
-# the project's own scripts on it, and compares the revisions' pins and macros. The
+# the project's own scripts on it, then makes release 1.1's ECO on that database
+# (make eco-credit, flow/eco_credit.mk) and signs it off the same way against the patched
+# RTL (signoff/pbr_decoder_eco.toml), and compares the revisions' pins and macros, those
+# of release 1.0 and of the ECOs. The ECO copy of the sources is made once, before the
+# revisions start, since both read it. The
 # revisions build side by side, each into build/signoff/REV.log, but the stages that need
 # the most memory take one lock, so that only one of them runs at a time: detailed routing
 # (about 27 GB), the ECO's routing, and signoff run, whose checks together held about 20 GB
@@ -295,12 +299,13 @@ port-clocks-fault: $(BUILD)/$(PORT_CLOCKS_FROM) $(BUILD)/1_synth.sdc
 # if any of them failed. SIGNOFF_ARGS passes --record to signoff run (sign-off refuses
 # --record and --release in one run, since a release compares its figures with the record).
 #
-# make release runs signoff run --release on each revision in REVS, one after the other
-# (each needs about 20 GB), on the builds that make signoff left, into
-# build/signoff/REV-release (log REV-release.log).
+# make release runs signoff run --release on each revision in REVS and on its ECO, one
+# after the other (each needs about 20 GB), on the builds that make signoff left, into
+# build/signoff/REV-release and build/signoff/eco-REV-release (logs of the same names).
 REVS ?= base final
-SIGNOFF_STAGES := synth floorplan scan place scan_stitch cts global route eco final views signoff-run own-checks
-HEAVY_STAGES := route eco signoff-run
+SIGNOFF_STAGES := synth floorplan scan place scan_stitch cts global route eco final views signoff-run own-checks \
+    eco-credit synth-eco eco-signoff-run eco-own-checks
+HEAVY_STAGES := route eco signoff-run eco-signoff-run
 SIGNOFF_ARGS ?=
 SIGNOFF_OUT ?= build/signoff/$(REV)
 DESIGN_FILE := $(if $(filter final,$(REV)),design.final.json,design.json)
@@ -308,13 +313,14 @@ DESIGN_FILE := $(if $(filter final,$(REV)),design.final.json,design.json)
 signoff:
 	mkdir -p build/signoff
 	: > build/signoff/times.txt
+	$(MAKE) eco-src
 	started=$$(date +%s); jobs=; \
 	for rev in $(REVS); do \
 	    ( status=0; \
 	      for stage in $(SIGNOFF_STAGES); do \
 	          lock=; case " $(HEAVY_STAGES) " in *" $$stage "*) lock="flock build/signoff/heavy.lock";; esac; \
 	          start=$$(date +%s); \
-	          $$lock $(MAKE) $$stage REV=$$rev BUILD=build/$$rev || status=1; \
+	          $$lock $(MAKE) $$stage REV=$$rev BUILD=build/$$rev ECO_SRC_READY=1 || status=1; \
 	          end=$$(date +%s); \
 	          echo "$$rev $$stage $$(date -u -d @$$start +%H:%M:%S) $$(date -u -d @$$end +%H:%M:%S) $$(( end - start )) s" \
 	              >> build/signoff/times.txt; \
@@ -328,6 +334,7 @@ signoff:
 	for rev in $(REVS); do tail -n 40 build/signoff/$$rev.log; done; \
 	if [ "$(words $(REVS))" -gt 1 ]; then \
 	    $(MAKE) compare-coordinates BASE_BUILD=build/base FINAL_BUILD=build/final || status=1; \
+	    scripts/compare_coordinates.sh build/eco-base/coordinates.txt build/eco-final/coordinates.txt || status=1; \
 	fi; \
 	echo "all $$(( $$(date +%s) - started )) s, exit $$status" | tee -a build/signoff/times.txt; \
 	cat build/signoff/times.txt; \
@@ -341,6 +348,10 @@ release:
 	    signoff run signoff/pbr_decoder.toml -D revision=$$rev -D design_file=$$design \
 	        --out build/signoff/$$rev-release --release > build/signoff/$$rev-release.log 2>&1 || status=1; \
 	    tail -n 3 build/signoff/$$rev-release.log; \
+	    design=design.eco.json; [ $$rev = final ] && design=design.eco.final.json; \
+	    signoff run signoff/pbr_decoder_eco.toml -D revision=$$rev -D design_file=$$design \
+	        --out build/signoff/eco-$$rev-release --release > build/signoff/eco-$$rev-release.log 2>&1 || status=1; \
+	    tail -n 3 build/signoff/eco-$$rev-release.log; \
 	done; \
 	exit $$status
 

@@ -1,4 +1,5 @@
-.PHONY: eco-credit eco-credit-edit eco-credit-route eco-credit-repair eco-credit-reroute eco-credit-edit-fault
+.PHONY: eco-credit eco-credit-edit eco-credit-route eco-credit-repair eco-credit-reroute eco-credit-edit-fault \
+    eco-signoff-run eco-own-checks eco-signoff-revision
 
 # CREDIT_INIT 20 ON THE SIGNED-OFF DATABASES
 # The ECO starts from a revision's signed-off database (build/REV/5_eco.odb with its
@@ -150,5 +151,51 @@ $(ECO_CREDIT_BUILD)/eco_credit.rpt: $(ECO_CREDIT_BUILD)/eco_credit.key
 	done
 	STEP=record $(ECO_CREDIT) > $(ECO_CREDIT_BUILD)/eco_credit_record.log 2>&1
 	cat $@
+
+# SIGN-OFF OF THE ECO
+# signoff run of signoff/pbr_decoder_eco.toml on build/eco-REV, with the patched copy as
+# its design and the synthesis of the patched RTL (make synth-eco) as the netlist that
+# equivalence proves the layout against, into build/signoff/eco-REV.
+ECO_DESIGN_FILE := $(if $(filter final,$(REV)),design.eco.final.json,design.eco.json)
+ECO_SIGNOFF_OUT ?= build/signoff/eco-$(REV)
+
+eco-signoff-run: $(ECO_CREDIT_BUILD)/6_final.gds
+	signoff run signoff/pbr_decoder_eco.toml -D revision=$(REV) -D design_file=$(ECO_DESIGN_FILE) \
+	    --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS)
+
+# The project's own scripts on the ECO, as on the released block: scan shift on the routed
+# netlist, reset simulation of the patched RTL and of the routed netlist, reset paths,
+# the floorplan checks on the final database, clock insertion at the port registers, the
+# workload figures of sign-off's gate simulation (with those at a credit return delay of 4),
+# and the die, pins and macros against the released revision. The scan chains and the
+# scan exclusions are the released revision's, which the ECO does not change; the make
+# below marks the ECO's own files old, so that none of the released flow's rules runs in
+# the ECO folder.
+ECO_OWN = $(MAKE) --no-print-directory REV=$(REV) BUILD=$(ECO_CREDIT_BUILD) \
+    $(foreach file,6_final.odb 6_final.gds 6_final.v 5_eco.odb 5_eco.spef scan_chains.txt 1_synth.scan_exclude,-o $(ECO_CREDIT_BUILD)/$(file))
+
+eco-own-checks: $(ECO_CREDIT_BUILD)/6_final.gds
+	cp $(ECO_CREDIT_SOURCE)/scan_chains.txt $(ECO_CREDIT_SOURCE)/1_synth.scan_exclude $(ECO_CREDIT_BUILD)/
+	status=0; \
+	$(ECO_OWN) scan_shift || status=1; \
+	DESIGN_FILE=$(ECO_DESIGN_FILE) RESET_SIM_BUILD=$(ECO_CREDIT_BUILD)/reset_sim $(ECO_OWN) reset-sim || status=1; \
+	RESET_SIM_BUILD=$(ECO_CREDIT_BUILD)/reset_sim $(ECO_OWN) reset-sim NETLIST=$(ECO_CREDIT_BUILD)/6_final.v || status=1; \
+	$(ECO_OWN) reset-paths NETLIST=$(ECO_CREDIT_BUILD)/6_final.v || status=1; \
+	$(ECO_OWN) check-final || status=1; \
+	$(ECO_OWN) port-clocks || status=1; \
+	scripts/netlist_figures.sh $(ECO_SIGNOFF_OUT) eco || status=1; \
+	ODB=$(ECO_CREDIT_BUILD)/6_final.odb OUT=$(ECO_CREDIT_BUILD)/coordinates.txt \
+	    $(OPENROAD) -no_init -exit scripts/write_coordinates.tcl || status=1; \
+	test -s $(ECO_CREDIT_SOURCE)/coordinates.txt || { echo "FAIL no $(ECO_CREDIT_SOURCE)/coordinates.txt"; status=1; }; \
+	scripts/compare_coordinates.sh $(ECO_CREDIT_SOURCE)/coordinates.txt $(ECO_CREDIT_BUILD)/coordinates.txt || status=1; \
+	exit $$status
+
+# The sign-off of one ECO'd revision: signoff run, then the own scripts, which run even
+# when signoff run fails.
+eco-signoff-revision:
+	status=0; \
+	$(MAKE) eco-signoff-run || status=1; \
+	$(MAKE) eco-own-checks || status=1; \
+	exit $$status
 
 endif

@@ -1,9 +1,14 @@
 #!/usr/bin/env bash
 # Throughput and latency on the routed netlist, read from the sign-off's gate simulation of
-# the final netlist: netlist_figures.sh SIGNOFF_OUT
+# the final netlist: netlist_figures.sh SIGNOFF_OUT [eco]
+# With eco (the CREDIT_INIT 20 ECO, whose bench runs the workload at switch-core credit
+# return delays 0 to 4), the figures at a delay of 4 cycles must be there as well: 2.00
+# headers a cycle and at most 12 cycles of latency, on one flow and in the unpinned phase.
 set -euo pipefail
 
-out=${1:?usage: netlist_figures.sh SIGNOFF_OUT}
+out=${1:?usage: netlist_figures.sh SIGNOFF_OUT [eco]}
+eco=${2:-}
+[ -z "$eco" ] || [ "$eco" = eco ] || { echo "FAIL unknown argument $eco"; exit 1; }
 folder=$out/gatesim/final
 status=0
 
@@ -36,4 +41,10 @@ check() {
 
 check headers_per_cycle workload ">= 2.0"
 check latency_cycles "latency,interleave" "<= 13"
+if [ -n "$eco" ]; then
+    check headers_per_cycle_d4 workload ">= 2.0"
+    check latency_cycles_d4 workload "<= 12"
+    check headers_per_cycle_d4_unpinned workload ">= 2.0"
+    check latency_cycles_d4_unpinned workload "<= 12"
+fi
 exit $status

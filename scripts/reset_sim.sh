@@ -36,9 +36,12 @@ macros="models/fakeram7_256x32.v models/fakeram_256x64.v models/fakeregfile_128x
 # INPUTS
 command -v iverilog >/dev/null || fail "iverilog is not on PATH"
 command -v vvp >/dev/null || fail "vvp is not on PATH"
-[ -r design.json ] || fail "design.json is missing"
-rtl=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") ||
-    fail "cannot read the file list of design.json"
+# DESIGN_FILE names the design description whose RTL is simulated (design.json, or the
+# ECO copy's design.eco.json).
+design_file=${DESIGN_FILE:-design.json}
+[ -r "$design_file" ] || fail "$design_file is missing"
+rtl=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" "$design_file") ||
+    fail "cannot read the file list of $design_file"
 for file in $bench $macros "$sequential" ${fault:+"$fault"} ${netlist:+"$netlist"}; do
     [ -r "$file" ] || fail "$file is missing"
 done

@@ -1,4 +1,6 @@
-include = "signoff/pbr_decoder.limits.toml"
+# The [frozen] table of each revision, with the gates that the ECO replaced, is in
+# signoff/pbr_decoder_eco_REV.toml (written by scripts/eco_frozen.py).
+include = ["signoff/pbr_decoder.limits.toml", "signoff/pbr_decoder_eco_$revision.toml"]
 name = "pbr_decoder-eco-$revision"
 design = "$design_file"
 patience = 3
@@ -85,16 +87,34 @@ what = "unread_input"
 names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
 reason = "registers are 32-bit words, so the byte address bits 1:0 are ignored as the specification states"
 
-# FROZEN AGAINST RELEASE 1.0
-[frozen]
-start = "build/$revision/6_final.odb"
-keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
-layers = ["M8", "V8", "M9"]
-reason = "CREDIT_INIT 20 is an ECO on the signed-off layout of release 1.0, on which the chip floorplan is built, so pins, outline, clock tree, every placed cell and the supply straps stay as released"
-
+# FIGURES OF THE FROZEN COMPARISON
+# 66 register bits change one reset term each. The edit changes only the gate where the
+# reset enters each bit's D logic (two gates for a bit whose reset enters twice): in place
+# where a gate of the same footprint gives the new value, else a replacement or a gate put
+# in front of D, so at most one new cell and one removed cell a changed bit. The repair
+# on extracted parasitics may add hold buffers in free sites and swap threshold voltages:
+# up to 14 more cells added and resized are allowed for it. The rerouted nets are those
+# of the edited gates (four pins at most, about 290 nets in either revision) and the
+# neighbours that the router draws again beside them; 400 bounds both.
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 80
+
+[[goal]]
+figure = "cells_removed"
+max = 66
+
+[[goal]]
+figure = "cells_resized"
+max = 80
+
+[[goal]]
+figure = "nets_rerouted"
+max = 400
 
 # CREDIT LOOP AT EVERY RETURN DELAY
 # The workload of the patched bench runs at switch-core credit return delays 0 to 4, and

@@ -301,6 +301,11 @@ At full size the bench case is:
    * - from 60
      - the core returns one port-3 class-0 credit every four cycles
 
+The cycles below are those of release 1.0, with ``CREDIT_INIT`` = 16. Release
+1.1's bench runs the same test on the patched copy with 20 credits, where it
+passes as well (``make test-eco``, run r18); its cycle by cycle account was
+not written down again.
+
 Y1 pins Y to port 3 in cycle 9. Y1 to Y16 spend the 16 dequeue credits, and
 Y17 to Y20 fill the four bank-0 rows of the queue, so the hop credit is -4. In
 cycle 29 Y21 waits for a bank-0 row and X waits for a hop credit. From cycle 65

@@ -1,5 +1,5 @@
 .PHONY: eco-credit eco-credit-edit eco-credit-route eco-credit-repair eco-credit-reroute eco-credit-edit-fault \
-    eco-signoff-run eco-own-checks eco-signoff-revision
+    eco-signoff-run eco-own-checks eco-signoff-revision eco-netlist-figures-fault
 
 # CREDIT_INIT 20 ON THE SIGNED-OFF DATABASES
 # The ECO starts from a revision's signed-off database (build/REV/5_eco.odb with its
@@ -189,6 +189,23 @@ eco-own-checks: $(ECO_CREDIT_BUILD)/6_final.gds
 	test -s $(ECO_CREDIT_SOURCE)/coordinates.txt || { echo "FAIL no $(ECO_CREDIT_SOURCE)/coordinates.txt"; status=1; }; \
 	scripts/compare_coordinates.sh $(ECO_CREDIT_SOURCE)/coordinates.txt $(ECO_CREDIT_BUILD)/coordinates.txt || status=1; \
 	exit $$status
+
+# The ECO's workload figures must fail on a copy of the gate simulation's workload log in
+# which the headers a cycle at a credit return delay of 4 read 1.90.
+ECO_FIGURES_FAULT = $(ECO_CREDIT_BUILD)/figures_fault
+
+eco-netlist-figures-fault:
+	rm -rf $(ECO_FIGURES_FAULT) && mkdir -p $(ECO_FIGURES_FAULT)/gatesim/final
+	ls $(ECO_SIGNOFF_OUT)/gatesim/final/run.test=*.log > /dev/null
+	for log in $(ECO_SIGNOFF_OUT)/gatesim/final/run.test=*.log; do \
+	    sed 's/^FIGURE headers_per_cycle_d4 .*/FIGURE headers_per_cycle_d4 1.90/' "$$log" \
+	        > $(ECO_FIGURES_FAULT)/gatesim/final/$$(basename "$$log"); \
+	done
+	status=0; scripts/netlist_figures.sh $(ECO_FIGURES_FAULT) eco > $(ECO_FIGURES_FAULT).log || status=$$?; \
+	cat $(ECO_FIGURES_FAULT).log; \
+	test $$status -eq 1 && grep -q '^FAIL run.test=workload.*headers_per_cycle_d4 1.90' $(ECO_FIGURES_FAULT).log \
+	    && ! grep -q '^FAIL .*headers_per_cycle ' $(ECO_FIGURES_FAULT).log
+	@echo "eco-netlist-figures-fault: the figures fail on a workload log at 1.90 headers a cycle at d = 4, as they must"
 
 # The sign-off of one ECO'd revision: signoff run, then the own scripts, which run even
 # when signoff run fails.

@@ -279,3 +279,18 @@ standard cells without taps, fill or macros.
      - not run
      - not run
      - r20-eco-credit-base.rst
+   * - r21
+     - release 1.0 rebuild (r17), final revision, the ECO's
+       ``5_eco_repair.odb``
+     - census of pins in r19's geometry: of 245,892 pins, 23,492 are met by
+       their wire only beyond a global-routing cell line from all their access
+       points and 89 on both sides, the DRT-1231 pin among them; no pre-check
+       follows, the cause stays unnamed
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - r21-pin-access-census.rst

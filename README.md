@@ -252,9 +252,10 @@ exchanged and on one with an inverter upsized (`make base-unchanged-fault`).
     make final         # database, DEF, netlist, GDS and picture (6_final.*)
     make views         # GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF, SDC by mode
     make signoff       # both revisions side by side to GDS and views, signoff run and the
-                       # project's own checks; routing, ECO and sign-off take one lock (memory)
+                       # project's own checks, then release 1.1's ECO of each and its sign-off;
+                       # routing, ECO and sign-off take one lock (memory)
     make signoff SIGNOFF_ARGS=--record   # and write the sign-off figures to runs/signoff.csv
-    make release       # signoff run --release on each revision's build (after the above)
+    make release       # signoff run --release on each revision's build and its ECO (after the above)
     make check-floorplan check-floorplan-fault
     make reset-sim reset-sim-fault reset-paths reset-paths-fault
     make scan_shift port-clocks port-clocks-fault coordinates
@@ -269,6 +270,11 @@ exchanged and on one with an inverter upsized (`make base-unchanged-fault`).
     make test-eco-depth ECO_DEPTH=18 ECO_DEPTH_TEST=+test=workload
     make synth-eco REV=base      # synthesis of the patched RTL (build/eco-base-synth)
     make eco-credit REV=base     # the ECO on the signed-off database, into build/eco-base
+    make eco-signoff-revision REV=base   # signoff run of the ECO (signoff/pbr_decoder_eco.toml)
+                                 # into build/signoff/eco-base, then its own checks (eco-own-checks)
+    make eco-credit-edit-fault eco-netlist-figures-fault REV=base   # the ECO's own fault cases
+    scripts/eco_frozen.py base build/eco-base/5_credit_edit.txt RUN   # writes signoff/pbr_decoder_eco_base.toml
+    CENSUS_ODB=build/final/5_eco_repair.odb openroad -no_init -exit scripts/pin_access_census.tcl   # r21
     signoff run signoff/pbr_decoder_eco.toml --only lock,design,bench,coverage,mutants --out build/fn_eco
 
 `REV=final` selects the final revision (3-, 6- and 12-way interleave) for every

@@ -1,5 +1,6 @@
 .PHONY: eco-credit eco-credit-edit eco-credit-route eco-credit-repair eco-credit-reroute eco-credit-edit-fault \
-    eco-signoff-run eco-own-checks eco-signoff-revision eco-netlist-figures-fault
+    eco-signoff-run eco-own-checks eco-signoff-revision eco-netlist-figures-fault \
+    eco-unrouted-fault
 
 # CREDIT_INIT 20 ON THE SIGNED-OFF DATABASES
 # The ECO starts from a revision's signed-off database (build/REV/5_eco.odb with its
@@ -101,15 +102,33 @@ ECO_CREDIT_REROUTE_INPUTS := $(ECO_CREDIT_BUILD)/5_credit_repair.odb flow/eco_cr
 $(ECO_CREDIT_BUILD)/5_eco.key: $(ECO_CREDIT_BUILD)/5_credit_repair.odb FORCE
 	$(call key,$(ECO_CREDIT_REROUTE_INPUTS),$(OPENROAD_VERSION); echo threads $(ECO_CREDIT_THREADS))
 
-# Threshold swaps change no net, so a repair without hold buffers leaves nothing to route
-# and needs no lock.
+# The repair's threshold swaps keep every pin, but they are made inside incremental global
+# routing, which takes the wires off the nets of each swapped cell (run r22: 11 nets after
+# 4 swaps on the base, which 5_credit_repair_nets.txt, the nets whose pins changed, does
+# not list). So the nets to route are counted on the repaired database itself
+# (scripts/eco_unrouted.tcl); only a repair that leaves none is copied without a route
+# and without the lock. The final database must then have no signal net without wires.
 $(ECO_CREDIT_BUILD)/5_eco.odb: $(ECO_CREDIT_BUILD)/5_eco.key
-	if grep -q . $(ECO_CREDIT_BUILD)/5_credit_repair_nets.txt; then \
-	    $(call eco_credit_detail,$(ECO_CREDIT_BUILD)/5_credit_repair.odb,$@); \
-	else \
+	ODB=$(ECO_CREDIT_BUILD)/5_credit_repair.odb $(OPENROAD) -no_init -exit scripts/eco_unrouted.tcl \
+	    > $(ECO_CREDIT_BUILD)/5_credit_repair_unrouted.log 2>&1
+	grep '^eco unrouted: ' $(ECO_CREDIT_BUILD)/5_credit_repair_unrouted.log
+	if grep -q '^eco unrouted: 0 of ' $(ECO_CREDIT_BUILD)/5_credit_repair_unrouted.log; then \
 	    cp $(ECO_CREDIT_BUILD)/5_credit_repair.odb $@; \
+	else \
+	    $(call eco_credit_detail,$(ECO_CREDIT_BUILD)/5_credit_repair.odb,$@); \
 	fi
+	CHECK=1 ODB=$@ $(OPENROAD) -no_init -exit scripts/eco_unrouted.tcl > $(ECO_CREDIT_BUILD)/5_eco_unrouted.log 2>&1 \
+	    || { cat $(ECO_CREDIT_BUILD)/5_eco_unrouted.log; rm -f $@; exit 1; }
+	grep -E '^(eco unrouted|PASS)' $(ECO_CREDIT_BUILD)/5_eco_unrouted.log
 	STEP=extract ODB=$@ $(ECO_CREDIT) > $(ECO_CREDIT_BUILD)/5_eco_extract.log 2>&1
+
+# The check must fail on a copy of the ECO's database with one net's wires taken off.
+eco-unrouted-fault:
+	status=0; FAULT=1 CHECK=1 ODB=$(ECO_CREDIT_BUILD)/5_eco.odb $(OPENROAD) -no_init -exit scripts/eco_unrouted.tcl \
+	    > $(ECO_CREDIT_BUILD)/eco_unrouted_fault.log 2>&1 || status=$$?; \
+	grep -E '^(eco unrouted|FAIL)' $(ECO_CREDIT_BUILD)/eco_unrouted_fault.log; \
+	test $$status -ne 0 && grep -q '^FAIL 1 signal nets without wires' $(ECO_CREDIT_BUILD)/eco_unrouted_fault.log
+	@echo "eco-unrouted-fault: the check fails on a database with one net's wires taken off, as it must"
 
 $(ECO_CREDIT_BUILD)/5_eco.spef: $(ECO_CREDIT_BUILD)/5_eco.odb ;
 

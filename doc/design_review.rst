@@ -570,10 +570,18 @@ cases.
        RTL, and the frozen check bounds the cells added and removed.
      - The ECO run's record (cells changed, slack of the 66 endpoints before
        and after) and the frozen check
-     - open: on the base (r20) the edit changed 32 gates in place, replaced
-       44 by a gate of another width and put 20 gates in front of D for the
-       66 registers, with no cone copied; timing, the frozen check and the
-       equivalence check have not run
+     - pass on the final revision, base to follow (r22, r23). No cone was
+       copied: the final's edit changed 36 gates in place, replaced 39 by a
+       gate of another width and put 18 ``OR2x2`` in front of D for the 66
+       registers (base, r20 and r22: 32, 44 and 20). The final ECO's
+       sign-off passes equivalence against the patched RTL and the frozen
+       check with 57 cells added, 39 removed, 36 resized, 0 moved and 334
+       nets rerouted, within the bounds of 80, 66, 80, 0 and 400; block
+       setup +6.6 ps at SS (release 1.0: +8.1), hold +5.0 ps at FF (+5.0),
+       and the worst of the 66 endpoints +6.6 ps at SS after a loss of at
+       most 27.0 ps. A gate in front of D is an added cell on the path, not
+       a change of the gate where the reset enters; it stands for the bits
+       whose reset enters two gates back
    * - R35
      - 18 is enough at the dequeue for d = 4, and 20 is needed only for
        unpinned headers at hop selection. In a single flow only the first
@@ -611,5 +619,9 @@ cases.
        or adds cells in free sites, and stops with an error instead of
        unlocking placed cells.
      - The frozen check with ``cells_moved`` at most 0
-     - open: on the base (r20) the edit was legalized with every placed cell
-       locked and none moved; the repair and the frozen check have not run
+     - pass on the final revision (r23: frozen placement passes, 0 cells
+       moved, 39 replaced gates listed under except, each with its register
+       and masters); on the base the edit and the repair moved no cell (r20,
+       r22), and its frozen check passed on r20's database. The error path
+       (new gates or hold buffers that do not fit among the locked cells)
+       has not been met in a run and has no fault case

@@ -14,6 +14,33 @@ pbr_decoder-base,setup_slack_ns,0.003065
 pbr_decoder-base,synth_cells,62467
 pbr_decoder-base,timed_endpoints,45971
 pbr_decoder-base,wire_length_um,513219
+pbr_decoder-eco-final,bench_headers_per_cycle,2
+pbr_decoder-eco-final,bench_headers_per_cycle_d0,2
+pbr_decoder-eco-final,bench_headers_per_cycle_d1,2
+pbr_decoder-eco-final,bench_headers_per_cycle_d2,2
+pbr_decoder-eco-final,bench_headers_per_cycle_d3,2
+pbr_decoder-eco-final,bench_headers_per_cycle_d4,2
+pbr_decoder-eco-final,bench_headers_per_cycle_d4_unpinned,2
+pbr_decoder-eco-final,bench_latency_cycles,12
+pbr_decoder-eco-final,bench_latency_cycles_d0,12
+pbr_decoder-eco-final,bench_latency_cycles_d1,12
+pbr_decoder-eco-final,bench_latency_cycles_d2,12
+pbr_decoder-eco-final,bench_latency_cycles_d3,12
+pbr_decoder-eco-final,bench_latency_cycles_d4,12
+pbr_decoder-eco-final,bench_latency_cycles_d4_unpinned,12
+pbr_decoder-eco-final,cell_area_um2,9876.73
+pbr_decoder-eco-final,core_area_um2,28367.4
+pbr_decoder-eco-final,die_area_um2,29115.1
+pbr_decoder-eco-final,excepted_endpoints,10
+pbr_decoder-eco-final,exceptions,5
+pbr_decoder-eco-final,hold_slack_ns,0.004993
+pbr_decoder-eco-final,max_delays_ns,1
+pbr_decoder-eco-final,period_ns,1
+pbr_decoder-eco-final,power_mw,104.227
+pbr_decoder-eco-final,setup_slack_ns,0.00657
+pbr_decoder-eco-final,synth_cells,63726
+pbr_decoder-eco-final,timed_endpoints,45967
+pbr_decoder-eco-final,wire_length_um,516483
 pbr_decoder-final,bench_headers_per_cycle,2
 pbr_decoder-final,bench_latency_cycles,12
 pbr_decoder-final,cell_area_um2,9871.49

@@ -97,64 +97,74 @@ r14 was killed for want of memory beside the final's sign-off), the project's
 own scripts run after `signoff run` outside the lock, and `make release` runs
 the revisions one after the other.
 
-**Release 1.1: in progress, not signed off.** Release 1.1 raises
-`CREDIT_INIT` from 16 to 20 in both revisions, so that one port and class
-takes two descriptors a cycle at a switch-core credit return delay of four
-cycles (`doc/plan.rst`, "Late change: credit depth 20"). The released RTL,
-bench and scripts stay as they are, and `make` still rebuilds the release
-1.0 databases. The change is `eco/credit20.patch`, which `make eco-src`
-applies to a copy in the build folder, and an ECO script on each revision's
-signed-off database (`make eco-credit REV=base|final`), with its own sign-off
-configuration (`signoff/pbr_decoder_eco.toml`, frozen against the release 1.0
-database). What stands, at commit 1d40310:
+**Release 1.1: ECO signed off on the final revision, base under way; not
+released.** Release 1.1 raises `CREDIT_INIT` from 16 to 20 in both
+revisions, so that one port and class takes two descriptors a cycle at a
+switch-core credit return delay of four cycles (`doc/plan.rst`, "Late change:
+credit depth 20"). The released RTL, bench and scripts stay as they are, and
+`make` still rebuilds the release 1.0 databases. The change is
+`eco/credit20.patch`, which `make eco-src` applies to a copy in the build
+folder, and an ECO script on each revision's signed-off database (`make
+eco-credit REV=base|final`), with its own sign-off configuration
+(`signoff/pbr_decoder_eco.toml`, with a frozen table against the release 1.0
+database in `signoff/pbr_decoder_eco_REV.toml`). `make signoff` now builds the
+release 1.0 databases, signs them off, makes both ECOs and signs them off.
+What stands:
 
 - The patched bench passes 12 of 12 in both revisions, and its workload
   measures 2.00 headers a cycle at latency 12 at delays 0 to 4 and in a phase
   at delay 4 in which no header finds its entry pinned. Built with 18 or 16
   the same bench fails, as review finding R35 asks (r18,
   `runs/r18-eco-bench.rst`).
-- The ECO's function sign-off (`--only lock,design,bench,coverage,mutants`)
-  passes in both revisions: bench 16 of 16, coverage 99.5% of lines and
-  99.77% of branches, mutants 30 of 30 and 20 of 20 (r18).
+- **Final revision's ECO: `SIGNOFF PASS pbr_decoder-eco-final: 29 passed`**
+  (r23 at fffe8ca, on the database of r22; `runs/r23-eco-signoff.rst`).
+  The edit changed 36 gates in place, replaced 39 and put 18 gates in front
+  of D for the 66 registers; its detailed route of 297 nets ended in the
+  first attempt with 0 violations, and no repair was needed (r22,
+  `runs/r22-eco-credit-both.rst`). Frozen against release 1.0: pins, pin
+  order, outline, clock tree, placement (39 replaced gates excepted) and M8,
+  V8 and M9 unchanged, with 57 cells added, 39 removed, 36 resized, 0 moved
+  and 334 nets rerouted. Equivalence with the patched RTL passes. Setup
+  +6.6 ps at SS and hold +5.0 ps at FF (release 1.0: +8.1 and +5.0).
+  Sign-off's gate simulation of the ECO'd final netlist measures 2.00
+  headers a cycle and 12 cycles of latency at d = 4, on one flow and in the
+  unpinned phase (`scripts/netlist_figures.sh ... eco`).
+- The base revision's ECO of r20 failed its sign-off on parasitics: the
+  repair's four threshold swaps, made inside incremental global routing, took
+  the wires off 11 nets, and the reroute step copied the database without a
+  route. The reroute step now counts the nets without wires and routes them,
+  and fails on a final database that still has one (fffe8ca,
+  `scripts/eco_unrouted.tcl`, `make eco-unrouted-fault`). The base ECO is
+  being made again with it (r22).
 
 Open for release 1.1:
 
-- The ECO (`flow/eco_credit.tcl`, `flow/eco_credit.mk`) has run on the base
-  revision's rebuilt database through its edit and its detailed route (r20,
-  `runs/r20-eco-credit-base.rst`): 32 gates swapped in place, 44 replaced by
-  a gate of another width and 20 gates put in front of D for the 66
-  registers, 291 nets routed with 0 violations in the first attempt, then
-  repair by threshold swaps, fill, GDS and views. Its record: 64 cells added,
-  44 removed, 34 resized, 0 moved, 335 nets rerouted; block setup +1.4 ps at
-  SS and hold +1.4 ps at FF on the extraction (release 1.0: +3.1 and +2.3).
-  The final revision's ECO, both ECO sign-offs and the bounds on cells added,
-  removed and resized and nets rerouted in `signoff/pbr_decoder_eco.toml` are
-  still to come.
-- The release 1.0 databases were rebuilt from an empty build folder to GDS
-  and views (r17, `runs/r17-release-1.0-rebuild.rst`), and every post-route
-  ECO figure equals r15's (base setup +3.1 ps at SS and hold +2.3 ps at FF,
-  final +8.1 ps and +5.0 ps, extracted). `signoff run` has not run on this
-  rebuild.
-- The hand-off SDCs now give the clock arrivals as numbers, one file a mode
-  and corner, and read in a plain `sta` session (`make views`, fault case
-  `make views-sdc-fault`). On the base of r17 every port group's slack equals
-  the sign-off form within 0.001 ps at SS and FF; the final revision's views
-  have not been rebuilt with these scripts.
-- The cause of the ECO's DRT-1231 stop on the final revision is read from
-  the database but not reproduced: no cell near the pin changes and its access
-  point stays, but its M2 shape crosses a global-routing cell line by 2 nm
-  with its only access point on the other side, where the stored wire meets it
-  (r19, `runs/r19-eco-pin-access.rst`). The pre-check that follows from it is
-  not yet in the ECO of release 1.1. The released post-route ECO and
-  `flow/eco_access_final.txt` stay as they are, because changing them would
-  change the database that release 1.0 signed off (review finding R36).
-- Release 1.1 has not been run (`make signoff` of the four configurations
-  from a clean clone, then `make release`), and `make signoff` does not yet
-  chain the ECOs and their sign-off after the release 1.0 stages.
-- `.ci/run` now holds seven ECO steps (the patched copy and its fault case,
-  the bench in both revisions, the copies that must fail, and the ECO's
-  function sign-off in both revisions). Each ran by hand in r18, but the
-  whole of `.ci/run` has not run on a clean clone since release 1.0.
+- The base revision's ECO and its sign-off (r22, r23, under way).
+- The release run: `make signoff SIGNOFF_ARGS=--record` of the four
+  configurations started in a clean clone of 73aad0d with an empty build
+  folder at 06:35 UTC on 2026-12-23, and was brought to fffe8ca at 07:53,
+  before any ECO stage ran (no input of a release 1.0 stage differs between
+  the two). It needs more than one working period and is to be continued in
+  its build folder, then `make release`. Its sign-off of the rebuilt release
+  1.0 databases is what review finding R36 waits for.
+- The cause of the ECO's DRT-1231 stop on the final revision is not named.
+  The geometry read in r19 (a pin shape across a global-routing cell line
+  with its access points on one side) is shared by 23,492 pins met by their
+  wire beyond the line only, and by 89 met on both sides, the failing pin
+  among them, and 88 of those routed; so it is no pre-check (r21,
+  `runs/r21-pin-access-census.rst`). Naming the cause needs the router's own
+  account of the worker (a debug route of the released ECO, not run). The
+  ECO of release 1.1 keeps its retry on DRT-1231; neither revision's ECO met
+  it. The released post-route ECO and `flow/eco_access_final.txt` stay as
+  they are (review finding R36).
+- The hand-off SDCs give the clock arrivals as numbers, one file a mode and
+  corner, and read in a plain `sta` session (`make views`, fault case `make
+  views-sdc-fault`). On the base of r17 every port group's slack equals the
+  sign-off form within 0.001 ps at SS and FF, and on the final ECO of r22
+  each is within 1 ps of the project's SDC read on the database at SS, TT
+  and FF in both modes; the release 1.0 final revision's views are rebuilt with
+  these scripts in the release run.
+- `.ci/run` passed on the landing of 9aac14f (2,631 s), with the ECO steps.
 
 Open items and known weaknesses:
 

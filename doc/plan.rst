@@ -1137,6 +1137,35 @@ are:
   design, and a frozen table against the release 1.0 database (pins, pin
   order, outline, clock tree, placement and the supply layers M8 and M9).
 
+How it was made (runs r18 to r23):
+
+- The bench on the patched copy came first (r18): 2.00 headers a cycle at
+  latency 12 for d = 0 to 4 and in an unpinned phase at d = 4, and below
+  2.00 with 18 and 16 credits, so that the depth is shown to be needed.
+- The edit finds, for each of the 66 bits, the gate where the synchronized
+  reset enters its D logic and changes it. Where a gate of the same footprint
+  gives the new reset value it is swapped in place (``OA21x2`` to ``OR3x2``,
+  ``NOR2x1`` to ``NAND2x1``, ``AND3x1`` to ``AO21x1``); else it is replaced
+  by a gate of another width placed in free sites (``OA21x2`` to ``OA31x2``,
+  ``AOI21x1`` to ``NAND3x1``); where the reset enters two gates back, an
+  ``OR2x2`` goes in front of D. Each edit is proved on the cells' Liberty
+  functions before it is written, every placed cell stays locked, and only
+  the changed nets are routed again.
+- The repair on the extraction keeps footprints: threshold swaps for setup,
+  hold buffers in free sites. In the base it swapped four cells to bring the
+  worst changed endpoint (``credit_q[21][2]``, behind an inserted ``OR2x2``)
+  from -7.9 to +1.4 ps; the final needed none. The swaps took the wires off
+  their cells' nets, which the first base sign-off found open (r23); the
+  reroute step now routes every net left without wires.
+- Each ECO is signed off under the same locked limits, frozen against the
+  release 1.0 database with the replaced gates listed as exceptions, with
+  equivalence against the patched RTL and bounds on the cells and nets that
+  it changes. The final revision: 57 cells added, 39 removed, 36 resized, 0
+  moved, 334 nets rerouted, setup +6.6 ps and hold +5.0 ps, ``SIGNOFF PASS``
+  (r23). The base: 64 added, 44 removed, 34 resized, 0 moved, 334 rerouted,
+  setup +2.0 ps and hold +1.5 ps on the extraction (r22); its sign-off on
+  that database is under way.
+
 Size
 ====
 

@@ -6,7 +6,7 @@ r22: the CREDIT_INIT 20 ECO on both revisions, with the reroute fix
 1.0 databases as rebuilt in r17 (``build/REV/5_eco.odb``), into
 ``build/eco-REV``, at 8 threads for each detailed route, with
 ``flow/eco_credit.tcl`` of 9aac14f. The final revision's ECO ran first
-(06:09 to 08:05 UTC, its route 06:30 to 07:33 after one stopped start); the
+(06:09 to 08:23 UTC, its route 06:30 to 07:33 after one stopped start); the
 base's was run again from its edit after the sign-off of r20's base ECO
 found 11 open nets (below), with the reroute recipe of fffe8ca.
 
@@ -74,4 +74,38 @@ has one; ``make eco-unrouted-fault`` sees that check fail on a copy with one
 net's wires taken off. On the final revision's repaired database (no swaps)
 it counts 0, and on both release 1.0 databases 0.
 
-BASE RESULTS TO COME
+The base ECO ran again from its edit (07:51 to 10:47 UTC): the same 96
+edits as r20 (32 swapped, 44 replaced, 20 gates in front of D), detailed route
+of 291 nets in the first attempt with 0 violations (49 min 46 s, peak
+26.8 GB), the same repair (setup -7.9 ps at ``credit_q[21][2]`` after the
+route, +1.4 ps after 4 threshold swaps, hold +1.7 ps), then with the new
+recipe: ``eco unrouted: 11 of 71880 signal nets without wires`` in the
+repaired database, a second detailed route of those 11 nets (two of them the
+reset buffer nets ``net13050`` and ``net13053``): 62 violations after the
+first iteration, 33 after the next two, 3 in the guide iterations and 0 in
+the fifth (about 55 minutes, no DRT-1231), then ``eco unrouted: 0 of 71880
+... PASS every signal net has wires``, fill, GDS and views (every view SDC
+within 1 ps of the project's SDC at SS, TT and FF in both modes).
+
+Change record (``build/eco-base/eco_credit.rpt``): 64 cells added, 44
+removed, 34 resized, 0 moved; 334 nets rerouted, 47 of them by the router
+alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - SS setup (ps)
+     - FF hold (ps)
+   * - block, before and after
+     - +3.1, +2.0
+     - +2.3, +1.5
+   * - worst of the 66 after
+     - +2.0 (``u_queue_manager.credit[0][2]``)
+     - +53.4 (``u_queue_manager.credit[28][2]``)
+   * - largest loss among the 66
+     - 26.4 (``u_hop_select.credit_q[11][2]``, +32.2 to +5.8)
+     -
+
+The block's worst setup and hold fall by 1.1 and 0.8 ps against release
+1.0; the paths that set them after the ECO were not read in this run.

@@ -81,4 +81,6 @@ excepted: 64 cells added, 44 removed, 34 resized, 0 moved, 332 nets
 rerouted) and crossings. The run was stopped there, since its database was
 to be made again.
 
-BASE RESULTS TO COME
+The second run, on the database of r22 (base ECO with the reroute fix), was
+started at 11:42 UTC under the routing lock; its result is not part of this
+record yet.

@@ -294,3 +294,31 @@ standard cells without taps, fill or macros.
      - not run
      - not run
      - r21-pin-access-census.rst
+   * - r22
+     - release 1.0 rebuild (r17), both revisions, ``flow/eco_credit.tcl`` of
+       9aac14f; base with the reroute recipe of fffe8ca
+     - ECO of release 1.1: final 36 swaps, 39 replacements, 18 gates in front
+       of D, 297 nets routed, no repair; base 32, 44 and 20, 291 nets, 4
+       threshold swaps and 11 nets routed again; 0 cells moved in both
+     - final +6.6 (SS), base +2.0 (SS), extracted
+     - not run
+     - final +5.0, base +1.5 (FF)
+     - not run
+     - 0 router violations in both
+     - final 57 added, 39 removed; base 64 added, 44 removed
+     - not run
+     - r22-eco-credit-both.rst
+   * - r23
+     - patched RTL (``eco/credit20.patch`` on the released RTL), fffe8ca
+     - sign-off of the ECO: final ``SIGNOFF PASS pbr_decoder-eco-final: 29
+       passed`` and every own script passing; base on r20's database stopped
+       at an open-net failure of parasitics, its run on r22's database under
+       way
+     - final +6.57
+     - not run
+     - final +4.99
+     - not run
+     - 0
+     - final 71,827 placed
+     - final 9,876.7
+     - r23-eco-signoff.rst

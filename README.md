@@ -97,8 +97,8 @@ r14 was killed for want of memory beside the final's sign-off), the project's
 own scripts run after `signoff run` outside the lock, and `make release` runs
 the revisions one after the other.
 
-**Release 1.1: ECO signed off on the final revision, base under way; not
-released.** Release 1.1 raises `CREDIT_INIT` from 16 to 20 in both
+**Release 1.1: ECO signed off on the final revision, base ECO made and its
+sign-off under way; not released.** Release 1.1 raises `CREDIT_INIT` from 16 to 20 in both
 revisions, so that one port and class takes two descriptors a cycle at a
 switch-core credit return delay of four cycles (`doc/plan.rst`, "Late change:
 credit depth 20"). The released RTL, bench and scripts stay as they are, and
@@ -134,12 +134,16 @@ What stands:
   the wires off 11 nets, and the reroute step copied the database without a
   route. The reroute step now counts the nets without wires and routes them,
   and fails on a final database that still has one (fffe8ca,
-  `scripts/eco_unrouted.tcl`, `make eco-unrouted-fault`). The base ECO is
-  being made again with it (r22).
+  `scripts/eco_unrouted.tcl`, `make eco-unrouted-fault`). The base ECO was
+  made again with it (r22): the 11 nets routed with 0 violations, every
+  signal net has wires, 64 cells added, 44 removed, 34 resized, 0 moved, 334
+  nets rerouted; block setup +2.0 ps at SS and hold +1.5 ps at FF on the
+  extraction (release 1.0: +3.1 and +2.3).
 
 Open for release 1.1:
 
-- The base revision's ECO and its sign-off (r22, r23, under way).
+- The base revision's ECO sign-off on the database of r22 (r23, started at
+  11:42 UTC, not ended when this was written).
 - The release run: `make signoff SIGNOFF_ARGS=--record` of the four
   configurations started in a clean clone of 73aad0d with an empty build
   folder at 06:35 UTC on 2026-12-23, and was brought to fffe8ca at 07:53,

@@ -570,7 +570,7 @@ cases.
        RTL, and the frozen check bounds the cells added and removed.
      - The ECO run's record (cells changed, slack of the 66 endpoints before
        and after) and the frozen check
-     - pass on the final revision, base to follow (r22, r23). No cone was
+     - pass on both revisions (r22, r23). No cone was
        copied: the final's edit changed 36 gates in place, replaced 39 by a
        gate of another width and put 18 ``OR2x2`` in front of D for the 66
        registers (base, r20 and r22: 32, 44 and 20). The final ECO's
@@ -579,7 +579,10 @@ cases.
        nets rerouted, within the bounds of 80, 66, 80, 0 and 400; block
        setup +6.6 ps at SS (release 1.0: +8.1), hold +5.0 ps at FF (+5.0),
        and the worst of the 66 endpoints +6.6 ps at SS after a loss of at
-       most 27.0 ps. A gate in front of D is an added cell on the path, not
+       most 27.0 ps. The base: 64 added, 44 removed, 34 resized, 0 moved,
+       332 rerouted, setup +2.0 ps (release 1.0: +3.1), hold +1.5 ps (+2.3),
+       worst of the 66 +2.0 ps after a loss of at most 26.4 ps; both
+       ``SIGNOFF PASS``. A gate in front of D is an added cell on the path, not
        a change of the gate where the reset enters; it stands for the bits
        whose reset enters two gates back
    * - R35
@@ -608,7 +611,9 @@ cases.
        r15's
      - open: the release 1.0 databases were rebuilt from an empty build
        folder (r17) with every post-route ECO figure equal to r15's, but
-       their sign-off has not run on that rebuild
+       their sign-off has not run on that rebuild. The release run of 1.1,
+       begun in a clean clone, signs them off before its ECO stages and had
+       not reached that point at the end of its first working period
    * - R37
      - The released post-route ECO locks only cells whose master is
        unchanged. An upsized cell that overlaps a locked neighbour is moved
@@ -619,9 +624,8 @@ cases.
        or adds cells in free sites, and stops with an error instead of
        unlocking placed cells.
      - The frozen check with ``cells_moved`` at most 0
-     - pass on the final revision (r23: frozen placement passes, 0 cells
-       moved, 39 replaced gates listed under except, each with its register
-       and masters); on the base the edit and the repair moved no cell (r20,
-       r22), and its frozen check passed on r20's database. The error path
+     - pass on both revisions (r23: frozen placement passes, 0 cells moved,
+       39 and 44 replaced gates listed under except, each with its register
+       and masters). The error path
        (new gates or hold buffers that do not fit among the locked cells)
        has not been met in a run and has no fault case

@@ -1163,8 +1163,7 @@ How it was made (runs r18 to r23):
   it changes. The final revision: 57 cells added, 39 removed, 36 resized, 0
   moved, 334 nets rerouted, setup +6.6 ps and hold +5.0 ps, ``SIGNOFF PASS``
   (r23). The base: 64 added, 44 removed, 34 resized, 0 moved, 334 rerouted,
-  setup +2.0 ps and hold +1.5 ps on the extraction (r22); its sign-off on
-  that database is under way.
+  setup +2.0 ps and hold +1.5 ps, ``SIGNOFF PASS`` (r22, r23).
 
 Size
 ====

@@ -81,6 +81,22 @@ excepted: 64 cells added, 44 removed, 34 resized, 0 moved, 332 nets
 rerouted) and crossings. The run was stopped there, since its database was
 to be made again.
 
-The second run, on the database of r22 (base ECO with the reroute fix), was
-started at 11:42 UTC under the routing lock; its result is not part of this
-record yet.
+The second run, on the database of r22 (base ECO with the reroute fix), at
+260e189, 11:42 to 12:14 UTC: ``SIGNOFF PASS pbr_decoder-eco-base: 29 passed;
+not applicable: antenna, rebuilt, levels, faults, record``. Parasitics pass
+at every corner; frozen 9 of 9 (44 replaced gates excepted) with 64 cells
+added, 44 removed, 34 resized, 0 moved, 332 nets rerouted; goals 17 of 17;
+equivalence and rtl against the patched RTL pass; setup +2.01 ps (SS), hold
++1.53 ps (FF); 62,077 synthesized and 70,922 placed cells; coverage 99.5% of
+lines and 99.77% of branches, mutants 100%; 0 DRC markers judged, LVS pass;
+IR drop 1.24% (8.67 mV) at 104.3 mW; port skew 15.4 ps, clock-pin slew
+43.6 ps. ``--record`` wrote its 27 figures to ``runs/signoff.csv``.
+
+Its own scripts (``make eco-own-checks REV=base``, to 12:33 UTC) all pass:
+scan shift 16 chains, 4,100 bits; reset simulation of the patched RTL and of
+the routed netlist (four age-counter flops resolved by proof); reset paths;
+floorplan and scan check (utilization 53.8%, SLVT 0.9%); insertion match
+-14.9 ps at SS and -6.0 ps at FF; the workload figures of the gate simulation
+with those at d = 4 (24 of 24); die, pins and macros identical to release
+1.0's base. ``scripts/compare_coordinates.sh`` of the two ECOs: die, 951 pin
+shapes and 14 macros identical.

@@ -312,13 +312,13 @@ standard cells without taps, fill or macros.
      - patched RTL (``eco/credit20.patch`` on the released RTL), fffe8ca
      - sign-off of the ECO: final ``SIGNOFF PASS pbr_decoder-eco-final: 29
        passed`` and every own script passing; base on r20's database stopped
-       at an open-net failure of parasitics, its run on r22's database under
-       way
-     - final +6.57
+       at an open-net failure of parasitics, then on r22's ``SIGNOFF PASS
+       pbr_decoder-eco-base: 29 passed`` (260e189), every own script passing
+     - final +6.57, base +2.01
      - not run
-     - final +4.99
+     - final +4.99, base +1.53
      - not run
      - 0
-     - final 71,827 placed
+     - final 71,827, base 70,922 placed
      - final 9,876.7
      - r23-eco-signoff.rst

@@ -14,6 +14,33 @@ pbr_decoder-base,setup_slack_ns,0.003065
 pbr_decoder-base,synth_cells,62467
 pbr_decoder-base,timed_endpoints,45971
 pbr_decoder-base,wire_length_um,513219
+pbr_decoder-eco-base,bench_headers_per_cycle,2
+pbr_decoder-eco-base,bench_headers_per_cycle_d0,2
+pbr_decoder-eco-base,bench_headers_per_cycle_d1,2
+pbr_decoder-eco-base,bench_headers_per_cycle_d2,2
+pbr_decoder-eco-base,bench_headers_per_cycle_d3,2
+pbr_decoder-eco-base,bench_headers_per_cycle_d4,2
+pbr_decoder-eco-base,bench_headers_per_cycle_d4_unpinned,2
+pbr_decoder-eco-base,bench_latency_cycles,12
+pbr_decoder-eco-base,bench_latency_cycles_d0,12
+pbr_decoder-eco-base,bench_latency_cycles_d1,12
+pbr_decoder-eco-base,bench_latency_cycles_d2,12
+pbr_decoder-eco-base,bench_latency_cycles_d3,12
+pbr_decoder-eco-base,bench_latency_cycles_d4,12
+pbr_decoder-eco-base,bench_latency_cycles_d4_unpinned,12
+pbr_decoder-eco-base,cell_area_um2,9790.44
+pbr_decoder-eco-base,core_area_um2,28367.4
+pbr_decoder-eco-base,die_area_um2,29115.1
+pbr_decoder-eco-base,excepted_endpoints,10
+pbr_decoder-eco-base,exceptions,5
+pbr_decoder-eco-base,hold_slack_ns,0.001527
+pbr_decoder-eco-base,max_delays_ns,1
+pbr_decoder-eco-base,period_ns,1
+pbr_decoder-eco-base,power_mw,104.275
+pbr_decoder-eco-base,setup_slack_ns,0.002014
+pbr_decoder-eco-base,synth_cells,62077
+pbr_decoder-eco-base,timed_endpoints,45971
+pbr_decoder-eco-base,wire_length_um,513345
 pbr_decoder-eco-final,bench_headers_per_cycle,2
 pbr_decoder-eco-final,bench_headers_per_cycle_d0,2
 pbr_decoder-eco-final,bench_headers_per_cycle_d1,2

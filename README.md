@@ -97,8 +97,7 @@ r14 was killed for want of memory beside the final's sign-off), the project's
 own scripts run after `signoff run` outside the lock, and `make release` runs
 the revisions one after the other.
 
-**Release 1.1: ECO signed off on the final revision, base ECO made and its
-sign-off under way; not released.** Release 1.1 raises `CREDIT_INIT` from 16 to 20 in both
+**Release 1.1: ECO signed off on both revisions; not released.** Release 1.1 raises `CREDIT_INIT` from 16 to 20 in both
 revisions, so that one port and class takes two descriptors a cycle at a
 switch-core credit return delay of four cycles (`doc/plan.rst`, "Late change:
 credit depth 20"). The released RTL, bench and scripts stay as they are, and
@@ -129,21 +128,22 @@ What stands:
   Sign-off's gate simulation of the ECO'd final netlist measures 2.00
   headers a cycle and 12 cycles of latency at d = 4, on one flow and in the
   unpinned phase (`scripts/netlist_figures.sh ... eco`).
-- The base revision's ECO of r20 failed its sign-off on parasitics: the
-  repair's four threshold swaps, made inside incremental global routing, took
-  the wires off 11 nets, and the reroute step copied the database without a
-  route. The reroute step now counts the nets without wires and routes them,
-  and fails on a final database that still has one (fffe8ca,
-  `scripts/eco_unrouted.tcl`, `make eco-unrouted-fault`). The base ECO was
-  made again with it (r22): the 11 nets routed with 0 violations, every
-  signal net has wires, 64 cells added, 44 removed, 34 resized, 0 moved, 334
-  nets rerouted; block setup +2.0 ps at SS and hold +1.5 ps at FF on the
-  extraction (release 1.0: +3.1 and +2.3).
+- **Base revision's ECO: `SIGNOFF PASS pbr_decoder-eco-base: 29 passed`**
+  (r23 at 260e189, on the database of r22). Its first ECO (r20) had failed
+  sign-off on parasitics: the repair's four threshold swaps, made inside
+  incremental global routing, took the wires off 11 nets, and the reroute
+  step copied the database without a route. The reroute step now counts the
+  nets without wires and routes them, and fails on a final database that
+  still has one (fffe8ca, `scripts/eco_unrouted.tcl`, `make
+  eco-unrouted-fault`). Made again with it (r22), the 11 nets routed with 0
+  violations; frozen: 64 cells added, 44 removed, 34 resized, 0 moved, 332
+  nets rerouted; setup +2.0 ps at SS and hold +1.5 ps at FF (release 1.0:
+  +3.1 and +2.3). Every own script passes on both ECOs, and die, 951 pin
+  shapes and 14 macros are identical to release 1.0 of each revision and
+  between the two ECOs (`scripts/compare_coordinates.sh`).
 
 Open for release 1.1:
 
-- The base revision's ECO sign-off on the database of r22 (r23, started at
-  11:42 UTC, not ended when this was written).
 - The release run: `make signoff SIGNOFF_ARGS=--record` of the four
   configurations started in a clean clone of 73aad0d with an empty build
   folder at 06:35 UTC on 2026-12-23, and was brought to fffe8ca at 07:53,
@@ -205,26 +205,26 @@ Open items and known weaknesses:
 The block is one flat level with no hardened partition, so flat timing across
 a hierarchy does not apply to it.
 
-| target | specification | base revision (r09, RTL b08bf8e) | final revision |
-|---|---|---|---|
-| core clock | 1.0 GHz | setup +3.1 ps at SS, hold +2.3 ps at FF, both modes, extracted (sign-off) | setup +8.1 ps at SS, hold +5.0 ps at FF, both modes, extracted (r15 sign-off) |
-| throughput | 2 headers a cycle | 2.00 (sign-off bench; uniform traffic and single flow, credit return delay 0 to 3) | 2.00 on the RTL and on the routed netlist, 2,674 of 17,632 descriptors through 3, 6 and 12 ways (r15 sign-off gate simulation, `scripts/netlist_figures.sh`) |
-| latency | at most 13 cycles | 12 | 12 on the RTL and on the routed netlist (r15) |
-| cells | about 50,000 | 62,467 synthesized, 70,902 placed with tree and repair buffers (sign-off); the planned size is corrected to this count (`doc/plan.rst`, "Size") | 63,669 synthesized, 71,809 placed with tree and repair buffers (r15 sign-off) |
-| starting utilization | 50% | 50.2% after placement (floorplan check); 53.8% routed | 50.9% after placement (f09 floorplan check; synthesis and placement scripts unchanged since); 54.3% routed (r15) |
-| SLVT share | at most 35% of cells | 0.9% (647 of 70,494), routed | 0.9% (659 of 71,401), routed (r15) |
-| outline | 3:2, shared | 208.98 x 139.32 um die | same outline; die, pins and macros identical to the base's by `scripts/compare_coordinates.sh` (r15) |
-| static IR drop | 2% per rail | 1.24% (8.67 mV) at 104.0 mW (sign-off) | 1.24% (8.68 mV) at 104.0 mW (r15 sign-off) |
-| DRC, LVS | clean | 0 markers, LVS pass (sign-off) | 0 markers, LVS pass (r15 sign-off) |
-| port-register skew | 30 ps in the plan, 5% of the period at sign-off | 15.6 ps (sign-off) | 22.2 ps at SS, 17.4 ps at TT, 16.8 ps at FF (r15 sign-off) |
-| clock-pin slew | 60 ps at TT | 43.6 ps (sign-off) | 46.4 ps (r15 sign-off); f09's miss of 112.2 ps is gone |
-| testbench | passes on RTL and netlists | 12 of 12 on the RTL, synthesized and routed netlists (sign-off gate simulation) | 12 of 12 on the RTL, synthesized and routed netlists (r15 sign-off) |
-| coverage | 90% lines and branches | 99.5% and 99.8% (sign-off) | 99.5% and 99.8% (r15 sign-off) |
-| mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 20 of 20 (sign-off) | 30 of 30, 20 of 20 (r15 sign-off) |
-| Murphi models | no error | 788,800 and 4,652,988 states, no error, each under 4 minutes (`make model`, b08bf8e) | same models |
-| no control output unknown after reset | four-state simulation | pass on the RTL and on the synthesized and routed netlists, four age-counter flops resolved by proof (r09) | pass on the RTL and the routed netlist, two age-counter flops resolved by proof (r15) |
-| scan shift | every chain | 16 chains of 655 or 656 flops, 4,100 bits (r09) | 16 chains of 658 flops, 4,096 bits (r15) |
-| clk and aclk insertion match | within 30 ps | -14.6 ps at SS and -5.8 ps at FF, extracted (r09) | -22.9 ps at SS, -9.4 ps at FF, extracted (r15) |
+| target | specification | base revision (r09, RTL b08bf8e) | final revision | release 1.1 ECO, base; final (r22 database, r23 sign-off) |
+|---|---|---|---|---|
+| core clock | 1.0 GHz | setup +3.1 ps at SS, hold +2.3 ps at FF, both modes, extracted (sign-off) | setup +8.1 ps at SS, hold +5.0 ps at FF, both modes, extracted (r15 sign-off) | setup +2.0 ps at SS, hold +1.5 ps at FF (r23, 260e189); +6.6 and +5.0 (r23, fffe8ca) |
+| throughput | 2 headers a cycle | 2.00 (sign-off bench; uniform traffic and single flow, credit return delay 0 to 3) | 2.00 on the RTL and on the routed netlist, 2,674 of 17,632 descriptors through 3, 6 and 12 ways (r15 sign-off gate simulation, `scripts/netlist_figures.sh`) | 2.00 on the RTL at d = 0 to 4 and unpinned at d = 4, and on the routed netlist at d = 4 (r23 gate simulation, 260e189); 2.00 on the RTL at d = 0 to 4 and unpinned at d = 4, and 2.00 on the routed netlist at d = 4, one flow and unpinned (r23 gate simulation) |
+| latency | at most 13 cycles | 12 | 12 on the RTL and on the routed netlist (r15) | 12 on the RTL at d = 0 to 4 (r23); 12 on the RTL and the routed netlist (r23) |
+| cells | about 50,000 | 62,467 synthesized, 70,902 placed with tree and repair buffers (sign-off); the planned size is corrected to this count (`doc/plan.rst`, "Size") | 63,669 synthesized, 71,809 placed with tree and repair buffers (r15 sign-off) | 62,077 synthesized, 70,922 placed (r23); 63,726 synthesized, 71,827 placed (r23) |
+| starting utilization | 50% | 50.2% after placement (floorplan check); 53.8% routed | 50.9% after placement (f09 floorplan check; synthesis and placement scripts unchanged since); 54.3% routed (r15) | 53.8% routed (r23 own check); 54.3% routed (r23 own check) |
+| SLVT share | at most 35% of cells | 0.9% (647 of 70,494), routed | 0.9% (659 of 71,401), routed (r15) | 0.9% (651 of 70,514), routed (r23); 0.9% (659 of 71,419), routed (r23) |
+| outline | 3:2, shared | 208.98 x 139.32 um die | same outline; die, pins and macros identical to the base's by `scripts/compare_coordinates.sh` (r15) | die, pins and macros identical to release 1.0 of the same revision and to the final ECO's (r23); same for the final (r23) |
+| static IR drop | 2% per rail | 1.24% (8.67 mV) at 104.0 mW (sign-off) | 1.24% (8.68 mV) at 104.0 mW (r15 sign-off) | 1.24% (8.67 mV) at 104.3 mW (r23); 1.24% (8.68 mV) at 104.2 mW (r23) |
+| DRC, LVS | clean | 0 markers, LVS pass (sign-off) | 0 markers, LVS pass (r15 sign-off) | 0 markers, LVS pass (r23); 0 markers, LVS pass (r23) |
+| port-register skew | 30 ps in the plan, 5% of the period at sign-off | 15.6 ps (sign-off) | 22.2 ps at SS, 17.4 ps at TT, 16.8 ps at FF (r15 sign-off) | 15.4 ps (r23); 22.9 ps (r23) |
+| clock-pin slew | 60 ps at TT | 43.6 ps (sign-off) | 46.4 ps (r15 sign-off); f09's miss of 112.2 ps is gone | 43.6 ps (r23); 46.4 ps (r23) |
+| testbench | passes on RTL and netlists | 12 of 12 on the RTL, synthesized and routed netlists (sign-off gate simulation) | 12 of 12 on the RTL, synthesized and routed netlists (r15 sign-off) | 16 of 16 bench items, gate simulation 24 of 24 (r23); 16 of 16 bench items, gate simulation 24 of 24 (r23) |
+| coverage | 90% lines and branches | 99.5% and 99.8% (sign-off) | 99.5% and 99.8% (r15 sign-off) | 99.5% and 99.77% (r23); 99.51% and 99.77% (r23) |
+| mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 20 of 20 (sign-off) | 30 of 30, 20 of 20 (r15 sign-off) | 100% and 100% (r23); 100% and 100% (r23) |
+| Murphi models | no error | 788,800 and 4,652,988 states, no error, each under 4 minutes (`make model`, b08bf8e) | same models | same models, unchanged by the patch (their credit depth is 2 in either release) |
+| no control output unknown after reset | four-state simulation | pass on the RTL and on the synthesized and routed netlists, four age-counter flops resolved by proof (r09) | pass on the RTL and the routed netlist, two age-counter flops resolved by proof (r15) | pass on the patched RTL and the routed netlist, four age-counter flops resolved by proof (r23); pass on the patched RTL and the routed netlist, two age-counter flops resolved by proof (r23) |
+| scan shift | every chain | 16 chains of 655 or 656 flops, 4,100 bits (r09) | 16 chains of 658 flops, 4,096 bits (r15) | 16 chains, 4,100 bits (r23); 16 chains, 4,096 bits (r23) |
+| clk and aclk insertion match | within 30 ps | -14.6 ps at SS and -5.8 ps at FF, extracted (r09) | -22.9 ps at SS, -9.4 ps at FF, extracted (r15) | -14.9 ps at SS, -6.0 ps at FF (r23); -22.5 ps at SS, -9.1 ps at FF (r23) |
 
 The figures of the base column come from run r09 and its sign-off at commit
 320adef; r11 (d3b0b67) passed them again with the release bars, r14 (e6b0ca6)
@@ -252,7 +252,7 @@ exchanged and on one with an inverter upsized (`make base-unchanged-fault`).
 ## Releases
 
 | version | commit | signed off by | date of that run |
-|---|---|---|---|
+|---|---|---|---|---|
 | 1.0 | 571c2f0 | r15: `make signoff SIGNOFF_ARGS=--record` at fa75612 from an empty build folder, then `make release`; `SIGNOFF PASS` on both revisions (`runs/r15-release-run.rst`) | 2026-12-21 to 2026-12-22 |
 | 1.1 | not yet released | | |
 

@@ -149,7 +149,10 @@ Open for release 1.1:
   folder at 06:35 UTC on 2026-12-23, and was brought to fffe8ca at 07:53,
   before any ECO stage ran (no input of a release 1.0 stage differs between
   the two). It needs more than one working period and is to be continued in
-  its build folder, then `make release`. Its sign-off of the rebuilt release
+  its build folder, then `make release`. At the end of its first working
+  period it had run synthesis to global routing of both revisions; its
+  detailed routes waited for the routing lock while r23's sign-offs ran
+  (08:47 to 12:25 UTC), and the base's began at 12:25. Its sign-off of the rebuilt release
   1.0 databases is what review finding R36 waits for.
 - The cause of the ECO's DRT-1231 stop on the final revision is not named.
   The geometry read in r19 (a pin shape across a global-routing cell line

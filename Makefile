@@ -1,6 +1,8 @@
 REV ?= base
 BUILD ?= build/$(REV)
-RTL ?= $(sort $(wildcard rtl/*.sv))
+# The layout is built from the patched copy of the released sources (ECO COPY below).
+RTL_NAMES := $(sort $(wildcard rtl/*.sv))
+RTL ?= $(addprefix $(ECO_SRC)/,$(RTL_NAMES))
 FLOORPLAN ?= flow/floorplan.tcl
 
 YOSYS ?= yosys
@@ -53,7 +55,7 @@ OPENROAD_VERSION := $(OPENROAD) -version
 # SYNTHESIS
 SYNTH_INPUTS := $(RTL) flow/synth.tcl flow/settings.tcl
 
-$(BUILD)/1_synth.key: FORCE
+$(BUILD)/1_synth.key: FORCE $(if $(ECO_SRC_READY),,$(ECO_SRC).log)
 	$(call key,$(SYNTH_INPUTS),$(YOSYS_VERSION))
 
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.key
@@ -74,7 +76,7 @@ $(BUILD)/1_synth.sdc: constraints/func.sdc
 # make eco-src applies to a copy in build/eco/src. The copy is made again when the patch
 # or a released source changes, whichever revision is asked for, and a patch that does
 # not apply exactly leaves no copy behind.
-ECO_PATCH ?= eco/credit20.patch
+ECO_PATCH ?= eco/credit20.patch eco/axi_reset.patch
 ECO_SRC ?= build/eco/src
 ECO_SRC_DIRS := rtl tb model models tests
 ECO_SRC_INPUTS = $(ECO_PATCH) $(shell find $(ECO_SRC_DIRS) -type f | LC_ALL=C sort)
@@ -91,8 +93,12 @@ $(ECO_SRC).log: $(ECO_SRC).key
 	rm -rf $(ECO_SRC) $(ECO_SRC).new
 	mkdir -p $(ECO_SRC).new
 	cp -r $(ECO_SRC_DIRS) $(ECO_SRC).new/
-	patch -d $(ECO_SRC).new -p1 --forward --no-backup-if-mismatch --fuzz=0 -i $(abspath $(ECO_PATCH)) \
-	    < /dev/null > $@ 2>&1 || { cat $@; rm -rf $(ECO_SRC).new; exit 1; }
+	: > $@
+	for p in $(abspath $(ECO_PATCH)); do \
+	    echo "applying $$p" >> $@; \
+	    patch -d $(ECO_SRC).new -p1 --forward --no-backup-if-mismatch --fuzz=0 -i $$p < /dev/null >> $@ 2>&1 \
+	        || { cat $@; rm -rf $(ECO_SRC).new; exit 1; }; \
+	done
 	cat $@
 	mv $(ECO_SRC).new $(ECO_SRC)
 
@@ -102,8 +108,8 @@ ECO_SRC_FAULT = build/eco/fault
 
 eco-src-fault:
 	mkdir -p $(ECO_SRC_FAULT)
-	sed 's/^ module pbr_decoder #($$/ module pbr_decoder  #(/' $(ECO_PATCH) > $(ECO_SRC_FAULT)/context.patch
-	! cmp -s $(ECO_PATCH) $(ECO_SRC_FAULT)/context.patch
+	sed 's/^ module pbr_decoder #($$/ module pbr_decoder  #(/' $(firstword $(ECO_PATCH)) > $(ECO_SRC_FAULT)/context.patch
+	! cmp -s $(firstword $(ECO_PATCH)) $(ECO_SRC_FAULT)/context.patch
 	status=0; $(MAKE) --no-print-directory eco-src ECO_PATCH=$(ECO_SRC_FAULT)/context.patch ECO_SRC=$(ECO_SRC_FAULT)/src \
 	    > $(ECO_SRC_FAULT)/context.log 2>&1 || status=$$?; \
 	cat $(ECO_SRC_FAULT)/context.log; \
@@ -303,9 +309,8 @@ port-clocks-fault: $(BUILD)/$(PORT_CLOCKS_FROM) $(BUILD)/1_synth.sdc
 # after the other (each needs about 20 GB), on the builds that make signoff left, into
 # build/signoff/REV-release and build/signoff/eco-REV-release (logs of the same names).
 REVS ?= base final
-SIGNOFF_STAGES := synth floorplan scan place scan_stitch cts global route eco final views signoff-run own-checks \
-    eco-credit synth-eco eco-signoff-run eco-own-checks
-HEAVY_STAGES := route eco signoff-run eco-signoff-run
+SIGNOFF_STAGES := synth floorplan scan place scan_stitch cts global route eco final views signoff-run own-checks
+HEAVY_STAGES := route eco signoff-run
 SIGNOFF_ARGS ?=
 SIGNOFF_OUT ?= build/signoff/$(REV)
 DESIGN_FILE := $(if $(filter final,$(REV)),design.final.json,design.json)
@@ -334,7 +339,6 @@ signoff:
 	for rev in $(REVS); do tail -n 40 build/signoff/$$rev.log; done; \
 	if [ "$(words $(REVS))" -gt 1 ]; then \
 	    $(MAKE) compare-coordinates BASE_BUILD=build/base FINAL_BUILD=build/final || status=1; \
-	    scripts/compare_coordinates.sh build/eco-base/coordinates.txt build/eco-final/coordinates.txt || status=1; \
 	fi; \
 	echo "all $$(( $$(date +%s) - started )) s, exit $$status" | tee -a build/signoff/times.txt; \
 	cat build/signoff/times.txt; \

@@ -96,16 +96,16 @@ Resets
 ======
 
 Both resets are active low and may change at any moment. Each passes through a
-two-stage synchronizer in its own clock domain for assertion as well as release.
-Counting cycle N as the one that ends at the N-th rising edge of the domain's
-clock after the pin changes, the logic behind a pin that falls shows its reset
-state from cycle 4 on, and after the pin rises it can take its first transfer in
-cycle 4. Transfers that a port accepts in cycles 1 to 3 after the pin falls are
-cut off by the reset like any other traffic in flight. The registers reset
-synchronously, with their clock gates open, so the clocks must run during
-reset. Each reset pin must stay low for at least three ``aclk`` cycles (6 ns),
-which gives every register an edge in reset. At power-up both are asserted with
-the clocks running, and they may be released in either order.
+two-stage synchronizer for assertion as well as release, ``rst_n`` on ``clk`` and
+``aresetn`` on ``aclk``; the cycles in which the logic behind each shows its
+reset state, and takes its first transfer after it, are given in the ports
+specification under "Clocks and resets". Transfers that a port accepts before
+its reset state shows are cut off by the reset like any other traffic in
+flight. The registers reset synchronously, with their clock gates open, so the
+clocks must run during reset. Each reset pin must stay low for at least three
+``aclk`` cycles (6 ns), which gives every register an edge in reset. At power-up
+both are asserted with the clocks running, and they may be released in either
+order.
 
 - While the core is in reset no port accepts anything. ``ing0_ready``,
   ``ing1_ready``, ``cpl0_valid``, ``cpl1_valid``, ``dsc0_valid`` and

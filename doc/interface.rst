@@ -35,17 +35,35 @@ Clocks and resets
      - in
      - AXI4-Lite reset, active low, asynchronous to the clocks
 
-Both resets are taken through two-stage synchronizers in their own clock domain,
-for assertion as well as release. Take cycle N of a clock as the one that ends
-at its N-th rising edge after the pin changed. A pin that falls puts the logic
-behind it in reset at the end of cycle 3: its outputs keep working in cycles 1
-to 3 and show the reset state from cycle 4 on. A pin that rises lets the logic
-leave reset in the same way, so the first transfer can be taken in cycle 4. A
-pin held low for fewer than three edges of its clock may be missed. Every register sees its
-reset change only at an edge of its clock, as an ordinary timed path, so that a
-reset that falls at any moment cannot make some registers of a transfer clear
-and others not. In test mode (``test_mode`` high) the pins act directly. What
-each reset does alone is given under `Resets`_.
+Both resets are taken through two-stage synchronizers for assertion as well as
+release: ``rst_n`` through one on ``clk``, ``aresetn`` through one on ``aclk``.
+Take cycle N of a clock as the one that ends at its N-th rising edge after the
+pin changed. Every register sees its reset change only at an edge of its clock,
+as an ordinary timed path, so that a reset that falls at any moment cannot make
+some registers of a transfer clear and others not. In test mode (``test_mode``
+high) the pins act directly. What each reset does alone is given under
+`Resets`_.
+
+The output of the ``rst_n`` synchronizer is taken again at an ``aclk`` edge,
+so that the core and the AXI4-Lite port see one core reset, which starts and
+ends at an ``aclk`` edge. Counted in ``aclk`` cycles after ``rst_n`` falls,
+``axi_awready``, ``axi_wready`` and ``axi_arready`` are low from cycle 3 on,
+and the core shows its reset state from the second ``clk`` cycle of ``aclk``
+cycle 3: ``clk`` cycle 5 when ``aclk`` rises at the first ``clk`` edge after
+the fall, else ``clk`` cycle 6. Its outputs keep working up to then. After
+``rst_n`` rises, the core leaves reset in the same way and can take its first
+transfer in the second ``clk`` cycle of ``aclk`` cycle 3 (``clk`` cycle 5 or
+6), and the AXI4-Lite port can take its first transfer in ``aclk`` cycle 4. So
+no AXI4-Lite transfer is taken in an ``aclk`` cycle that ends in a ``clk`` cycle
+of the core reset. ``rst_n`` held low for at least three ``aclk`` cycles is
+always taken, by the core and the AXI4-Lite port alike; a shorter pulse may be
+missed by both.
+
+A falling ``aresetn`` puts the AXI4-Lite slave in reset at the end of ``aclk``
+cycle 3: its outputs keep working in cycles 1 to 3 and show the reset state
+from cycle 4 on. After ``aresetn`` rises the slave leaves reset in the same way,
+so the first transfer can be taken in cycle 4. ``aresetn`` held low for fewer
+than three ``aclk`` edges may be missed.
 
 West edge
 =========
@@ -716,10 +734,11 @@ Resets
      - the AXI4-Lite slave state and any transfer in progress
      - everything else. Decoding goes on with the configuration it has.
 
-"In reset" below means from cycle 4 after the pin falls to cycle 3 after it
-rises, counted in ``clk`` cycles for ``rst_n`` and in ``aclk`` cycles for
-``aresetn`` (see `Clocks and resets`_). A transfer that a port takes in cycles 1
-to 3 after the pin falls is part of the traffic that the reset cuts off.
+"In reset" below means, for ``rst_n``, from the cycle in which the core shows
+its reset state to the last cycle before it can take a transfer again, and for
+``aresetn`` from ``aclk`` cycle 4 after the pin falls to cycle 3 after it rises
+(see `Clocks and resets`_). A transfer that a port takes before that is part of
+the traffic that the reset cuts off.
 
 While the core is in reset no port accepts anything: ``ing0_ready``,
 ``ing1_ready``, ``cpl0_valid``, ``cpl1_valid``, ``dsc0_valid`` and

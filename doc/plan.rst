@@ -640,14 +640,19 @@ the chip to keep the scan pins static outside shift.
 Resets and modes
 ================
 
-Both resets are asserted asynchronously and released through ``pbr_sync`` in
-their own domain, two flops deep. Registers use synchronous reset, because no
-ASAP7 scan flop has an asynchronous reset. With the gates open in reset, one
-clock edge in reset sets all registers. With ``test_mode`` high the reset pins
-act directly. A core reset also reaches the AXI4-Lite side through a second
-synchronizer on ``aclk``, so that the port holds its ready outputs low while the
-registers behind it are in reset. What each reset clears is given in the ports
-specification under Resets.
+Both resets pass through ``pbr_sync`` for assertion and release, two flops deep:
+``rst_n`` on ``clk``, ``aresetn`` on ``aclk``. Registers use synchronous reset,
+because no ASAP7 scan flop has an asynchronous reset. With the gates open in
+reset, one clock edge in reset sets all registers. With ``test_mode`` high the
+reset pins act directly. The core reset is the ``rst_n`` synchronizer's output
+taken again by one register on ``aclk``, and the AXI4-Lite slave reads that
+same reset, so that both see one reset, which starts and ends at an ``aclk``
+edge. The slave's readies already fall with the synchronizer's output, one
+``aclk`` cycle before the core shows its reset state, so that no AXI4-Lite
+transfer is taken in an ``aclk`` cycle that ends in a ``clk`` cycle of the core
+reset (the cycles are given in the ports specification under "Clocks and
+resets"). What each reset clears is given in the ports specification under
+Resets.
 
 .. list-table::
    :header-rows: 1

@@ -1,6 +1,7 @@
 REV ?= base
 BUILD ?= build/$(REV)
 # The layout is built from the patched copy of the released sources (ECO COPY below).
+ECO_SRC ?= build/eco/src
 RTL_NAMES := $(sort $(wildcard rtl/*.sv))
 RTL ?= $(addprefix $(ECO_SRC)/,$(RTL_NAMES))
 FLOORPLAN ?= flow/floorplan.tcl
@@ -77,7 +78,6 @@ $(BUILD)/1_synth.sdc: constraints/func.sdc
 # or a released source changes, whichever revision is asked for, and a patch that does
 # not apply exactly leaves no copy behind.
 ECO_PATCH ?= eco/credit20.patch eco/axi_reset.patch
-ECO_SRC ?= build/eco/src
 ECO_SRC_DIRS := rtl tb model models tests
 ECO_SRC_INPUTS = $(ECO_PATCH) $(shell find $(ECO_SRC_DIRS) -type f | LC_ALL=C sort)
 

@@ -309,11 +309,13 @@ port-clocks-fault: $(BUILD)/$(PORT_CLOCKS_FROM) $(BUILD)/1_synth.sdc
 # after the other (each needs about 20 GB), on the builds that make signoff left, into
 # build/signoff/REV-release and build/signoff/eco-REV-release (logs of the same names).
 REVS ?= base final
-SIGNOFF_STAGES := synth floorplan scan place scan_stitch cts global route eco final views signoff-run own-checks
+SIGNOFF_STAGES := synth floorplan release-floorplan scan place scan_stitch cts global route eco final views \
+    signoff-run own-checks
 HEAVY_STAGES := route eco signoff-run
 SIGNOFF_ARGS ?=
 SIGNOFF_OUT ?= build/signoff/$(REV)
-DESIGN_FILE := $(if $(filter final,$(REV)),design.final.json,design.json)
+DESIGN_FILE := $(if $(filter final,$(REV)),design.eco.final.json,design.eco.json)
+SIGNOFF_CONFIG := signoff/pbr_decoder_1_1.toml
 
 signoff:
 	mkdir -p build/signoff
@@ -348,14 +350,10 @@ release:
 	mkdir -p build/signoff
 	status=0; \
 	for rev in $(REVS); do \
-	    design=design.json; [ $$rev = final ] && design=design.final.json; \
-	    signoff run signoff/pbr_decoder.toml -D revision=$$rev -D design_file=$$design \
+	    design=design.eco.json; [ $$rev = final ] && design=design.eco.final.json; \
+	    signoff run $(SIGNOFF_CONFIG) -D revision=$$rev -D design_file=$$design \
 	        --out build/signoff/$$rev-release --release > build/signoff/$$rev-release.log 2>&1 || status=1; \
 	    tail -n 3 build/signoff/$$rev-release.log; \
-	    design=design.eco.json; [ $$rev = final ] && design=design.eco.final.json; \
-	    signoff run signoff/pbr_decoder_eco.toml -D revision=$$rev -D design_file=$$design \
-	        --out build/signoff/eco-$$rev-release --release > build/signoff/eco-$$rev-release.log 2>&1 || status=1; \
-	    tail -n 3 build/signoff/eco-$$rev-release.log; \
 	done; \
 	exit $$status
 
@@ -367,21 +365,39 @@ signoff-revision:
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
-signoff-run: $(BUILD)/6_final.gds
-	signoff run signoff/pbr_decoder.toml -D revision=$(REV) -D design_file=$(DESIGN_FILE) --out $(SIGNOFF_OUT) \
+signoff-run: $(BUILD)/6_final.gds $(RELEASE_FLOORPLAN)
+	signoff run $(SIGNOFF_CONFIG) -D revision=$(REV) -D design_file=$(DESIGN_FILE) --out $(SIGNOFF_OUT) \
 	    $(SIGNOFF_ARGS)
 
 own-checks: $(BUILD)/6_final.gds
 	status=0; \
 	$(MAKE) scan_shift || status=1; \
-	$(MAKE) reset-sim || status=1; \
+	DESIGN_FILE=$(DESIGN_FILE) $(MAKE) reset-sim || status=1; \
 	$(MAKE) reset-sim NETLIST=$(BUILD)/6_final.v || status=1; \
 	$(MAKE) reset-paths NETLIST=$(BUILD)/6_final.v || status=1; \
 	$(MAKE) check-final || status=1; \
 	$(MAKE) coordinates || status=1; \
 	$(MAKE) port-clocks || status=1; \
-	scripts/netlist_figures.sh $(SIGNOFF_OUT) || status=1; \
+	scripts/netlist_figures.sh $(SIGNOFF_OUT) eco || status=1; \
+	$(MAKE) release-coordinates || status=1; \
 	exit $$status
+
+# RELEASE 1.0 FLOORPLAN
+# The floorplan of the released RTL, against which sign-off holds the pins, the outline and
+# the top grid layers of this layout ([frozen]), and the project's script its die, pins and
+# macros.
+RELEASE_BUILD = build/release-1.0/$(REV)
+RELEASE_FLOORPLAN = $(RELEASE_BUILD)/2_floorplan.odb
+
+.PHONY: release-floorplan release-coordinates
+release-floorplan:
+	$(MAKE) --no-print-directory floorplan REV=$(REV) BUILD=$(RELEASE_BUILD) RTL="$(RTL_NAMES)" ECO_SRC_READY=1
+
+$(RELEASE_FLOORPLAN): release-floorplan
+
+release-coordinates: $(BUILD)/coordinates.txt release-floorplan
+	ODB=$(RELEASE_FLOORPLAN) OUT=$(RELEASE_BUILD)/coordinates.txt $(OPENROAD) -no_init -exit scripts/write_coordinates.tcl
+	scripts/compare_coordinates.sh $(RELEASE_BUILD)/coordinates.txt $(BUILD)/coordinates.txt
 
 # The figures of the routed netlist must fail on a copy of a workload log at 1.90 headers a
 # cycle.
@@ -402,4 +418,3 @@ FORCE:
 include model/model.mk
 include flow/backend.mk
 include flow/views.mk
-include flow/eco_credit.mk

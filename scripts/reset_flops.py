@@ -5,7 +5,8 @@ import sys
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC_DFF)")
 INSTANCE = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\((.*?)\);", re.M | re.S)
 PIN = re.compile(r"\.([A-Za-z0-9_]+)\s*\(\s*(\\\S+\s|[^()\s]*)\s*\)")
-SYNCHRONIZERS = ["u_sync_rst.second_reg", "u_sync_arst.second_reg"]
+# The synchronizers' second stages, and the register that takes the core reset again on aclk
+SYNCHRONIZERS = ["u_sync_rst.second_reg", "u_sync_arst.second_reg", "rst_entry_reg"]
 RESET_PINS = ["rst_n", "aresetn"]
 
 

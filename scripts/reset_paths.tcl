@@ -11,7 +11,7 @@ if {[info exists ::env(TOP)] && $::env(TOP) ne ""} {
 
 # Reset ports and their synchronizers, each with its clock
 set synchronizers {
-    rst_n   {u_sync_rst clk u_sync_rst_axi aclk}
+    rst_n   {u_sync_rst clk}
     aresetn {u_sync_arst aclk}
 }
 

@@ -8,8 +8,7 @@ module reset_async_clear (clk, aclk, rst_n, aresetn, test_mode, scan_en,
   wire one;
   wire core_first_n, \u_sync_rst.first , core_reset, core_functional, core_test_release, core_test_reset;
   wire core_rst, core_run, core_next;
-  wire core_axi_first_n, \u_sync_rst_axi.first , core_axi_reset, core_axi_functional, core_axi_test_release, core_axi_test_reset;
-  wire core_axi_rst, core_axi_run, core_axi_next;
+  wire core_axi_entry_n, core_axi_rst, core_axi_run, core_axi_next;
   wire axi_first_n, \u_sync_arst.first , axi_reset, axi_functional, axi_test_release, axi_test_reset;
   wire axi_rst, axi_run, axi_next;
 
@@ -27,14 +26,9 @@ module reset_async_clear (clk, aclk, rst_n, aresetn, test_mode, scan_en,
   AND2x2_ASAP7_75t_R core_next_and (.A(core_in), .B(core_run), .Y(core_next));
   DFFHQNx1_ASAP7_75t_R core_reg (.CLK(clk), .D(core_next), .QN(core_out));
 
-  // U_SYNC_RST_AXI
-  DFFASRHQNx1_ASAP7_75t_R \u_sync_rst_axi.first_reg  (.CLK(aclk), .D(one), .RESETN(rst_n), .SETN(one), .QN(core_axi_first_n));
-  INVx1_ASAP7_75t_R core_axi_first_inv (.A(core_axi_first_n), .Y(\u_sync_rst_axi.first ));
-  DFFASRHQNx1_ASAP7_75t_R \u_sync_rst_axi.second_reg  (.CLK(aclk), .D(\u_sync_rst_axi.first ), .RESETN(rst_n), .SETN(one), .QN(core_axi_reset));
-  OR2x2_ASAP7_75t_R core_axi_functional_or (.A(core_axi_reset), .B(test_mode), .Y(core_axi_functional));
-  AND2x2_ASAP7_75t_R core_axi_test_and (.A(test_mode), .B(rst_n), .Y(core_axi_test_release));
-  INVx1_ASAP7_75t_R core_axi_test_inv (.A(core_axi_test_release), .Y(core_axi_test_reset));
-  AND2x2_ASAP7_75t_R core_axi_reset_and (.A(core_axi_functional), .B(core_axi_test_reset), .Y(core_axi_rst));
+  // CORE RESET ON ACLK
+  DFFHQNx1_ASAP7_75t_R rst_entry_reg (.CLK(aclk), .D(core_rst), .QN(core_axi_entry_n));
+  INVx1_ASAP7_75t_R core_axi_entry_inv (.A(core_axi_entry_n), .Y(core_axi_rst));
   INVx1_ASAP7_75t_R core_axi_run_inv (.A(core_axi_rst), .Y(core_axi_run));
   AND2x2_ASAP7_75t_R core_axi_next_and (.A(core_axi_in), .B(core_axi_run), .Y(core_axi_next));
   DFFHQNx1_ASAP7_75t_R core_axi_reg (.CLK(aclk), .D(core_axi_next), .QN(core_axi_out));

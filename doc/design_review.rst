@@ -284,13 +284,14 @@ Findings from the derivations and models
    * - R19
      - The pipeline table of the first plan corrected SEC-DED in cycle 12 and
        also presented the descriptor in cycle 12. Correcting in cycle 12 loads
-       the output register at edge 13, so the descriptor is valid in cycle 13,
-       the bound, with no cycle left for the unknown.
+       the output register at edge 13, so the descriptor is valid 14 cycles
+       after the cycle of its acceptance, one more than the bound.
      - low
      - Read, bypass and correction share cycle 11 (about 0.6 ns, estimate), and
        the output register loads at edge 12.
-     - ``+test=latency`` (12 cycles expected, 13 the bound). Sign-off setup
-     - latency 12 on RTL (``make test``). Sign-off setup on the routed
+     - ``+test=latency`` (13 cycles expected, the bound). Sign-off setup
+     - latency 13 on RTL (``make test``, which prints 12, counted from the
+       edge that takes the header). Sign-off setup on the routed
        database: the cycle-11 paths meet at SS; the worst path, -2.5 ps, is the
        CREDIT register read (r05)
    * - R20
@@ -595,7 +596,7 @@ cases.
        one port and class. It must read 2.00 at 20 and below 2.00 with 18.
      - The bench's d = 4 unpinned phase, built with 20, 18 and 16
      - pass on the patched RTL (``make test-eco``, both revisions): 2.00
-       headers a cycle and a latency of 12 in the unpinned phase. Built with
+       headers a cycle and a latency of 13 in the unpinned phase. Built with
        18 the phase reads 1.80, and with 16 it reads 1.60 while the single
        flow reads 1.78 (``make test-eco-fault``)
    * - R36

@@ -156,9 +156,10 @@ is set by the dequeue (see `Queues`_). When one descriptor is presented it is
 on port 0, so ``dsc1_valid`` is high only with ``dsc0_valid``. The switch core
 returns one credit on ``crdN`` for every descriptor it has drained from its
 buffer of that port and class, and never returns more credits than it has
-received descriptors plus ``CREDIT_INIT``. The credit may come back in the
-cycle in which the descriptor is presented or in any later cycle, and a core
-that gives no credit for a while only makes that queue wait.
+received descriptors. The credit may come back in the cycle in which the
+descriptor is presented or in any later cycle. A core that gives no credit
+makes that queue wait, and once the queue is full and its flows are the lane
+heads, it holds both lanes.
 Both credit ports may name the same counter in one cycle.
 
 ``CREDIT_INIT`` is the switch core's buffer space, in descriptors, for each
@@ -280,6 +281,9 @@ Completion header (``cplN_hdr``, 48 bits):
      - completer ID, the ``PORT_ID`` register
    * - 47:40
      - ``addr[7:0]`` of the request (lower address)
+
+A header in flight while ``PORT_ID`` is written may carry any value that
+``PORT_ID`` holds between its acceptance and its descriptor or completion.
 
 Error codes:
 
@@ -522,14 +526,17 @@ credit, could take every credit that the switch core returns and keep an
 older header of the other lane waiting for as long as the flow lasts. In particular a younger head waits while an older
 header of the other lane has not yet reached hop selection, because that header
 may belong to the same flow. Headers of the management window count as one
-routing entry. A head that is a decode error needs a free entry of its lane's
-two-entry completion buffer, and waits while it has none. Every cycle a waiting
-head sees that cycle's grants, returns and freed rows and pins as stated above,
-whatever made it wait.
+routing entry. A decode error counts as no routing entry. A head that is a
+decode error needs a free entry of its lane's two-entry completion buffer, and
+waits while it has none. An entry taken by the flit packer in cycle ``h`` is
+free for a head from cycle ``h+2``. Every cycle a waiting head sees that
+cycle's grants, returns and freed rows and pins as stated above, whatever made
+it wait.
 
 A lane whose head waits stops accepting: ``ingN_ready`` is low from the cycle
-after the first cycle of waiting until the cycle after the head leaves. Headers
-already accepted are held, so none is lost or repeated.
+after the first cycle of waiting up to the cycle in which the head leaves, and
+high again from the cycle after it. Headers already accepted are held, so none
+is lost or repeated.
 
 Queues
 ------
@@ -575,13 +582,14 @@ Latency
 -------
 
 Without contention a header accepted in cycle 0 gives a descriptor valid in
-cycle 12, or a completion valid in cycle 12. The bound is 13.
+cycle 13, or a completion valid in cycle 13, which is the bound.
 
 Registers
 =========
 
 Addresses are byte addresses of 32-bit words. Bits not listed read 0 and are
 ignored on write. An address not listed is answered with SLVERR, and reads 0.
+A write to a read-only register is answered OKAY and changes nothing.
 
 .. list-table::
    :header-rows: 1
@@ -682,17 +690,19 @@ Tables
 The segment, target and routing tables have one copy in each lane. A write goes
 to both copies, and a read returns lane 0's copy. Their contents are unknown
 after power-up and are not changed by either reset. A write to the low word of
-a 64-bit table row only stages it in a register of that table. A write to the
-high word writes the whole row, from the staged low word and the written high
-word. Write the low word first. A read of either word reads the table row
-itself, never the staged word, so a 64-bit row is read as two separate
-accesses, each taking its own lookup slot.
+a 64-bit table row only stages it in a register of that table, and takes no
+lookup slot. A write to the high word writes the whole row, from the staged low
+word and the written high word. Write the low word first. A read of either word
+reads the table row itself, never the staged word, so a 64-bit row is read as
+two separate accesses, each taking its own lookup slot.
 
-A table access takes one lookup slot: the block holds ``ing0_ready`` and
-``ing1_ready`` low for one cycle, and the access is made when that empty slot
-passes the table in both lanes. Headers accepted before the empty slot see the
-table as it was, and headers accepted after it see the write. While a lane is
-held by a waiting head, a table access waits.
+A table access takes one lookup slot in each lane. Each lane holds its ready
+(``ing0_ready``, ``ing1_ready``) low for one cycle, its first cycle not held by
+a waiting head, so the two lanes' empty slots may fall in different cycles. The
+access is made in each lane's copy when that lane's empty slot passes the
+table. Headers accepted before the empty slot see the table as it was, and
+headers accepted after it see the write. While a lane is held by a waiting
+head, a table access waits.
 
 Windows
 -------
@@ -710,7 +720,9 @@ the value of one cycle within the read access. A returned credit is counted
 from the cycle in which it can be used. A descriptor counts in ``QUEUE`` from
 the cycle after its grant to the cycle of its pick.
 
-Error counters count completions as they leave hop selection. When a counter
+Error counters count completions as they leave hop selection. A descriptor
+counts in ``ECC_CORR`` or ``ECC_UNCORR``, and sets ``STATUS`` bit 6 or 7, from
+the second cycle after the cycle in which it is presented. When a counter
 write and an increment fall in the same cycle, the write wins. When a
 ``STATUS`` write-one-to-clear and a new event for the same bit fall in the
 same cycle, the bit stays set.
@@ -745,7 +757,9 @@ While the core is in reset no port accepts anything: ``ing0_ready``,
 ``dsc1_valid`` are low, ``crdN`` is ignored, and ``axi_awready``,
 ``axi_wready`` and ``axi_arready`` are low. An AXI4-Lite transfer that has been
 fully received when the core enters reset is answered with SLVERR once the
-core is out of reset, and a write in it may or may not have taken effect.
+core is out of reset, and a write in it may or may not have taken effect. A
+write of which only the address or only the data has been taken when the core
+enters reset completes normally after the reset.
 
 While the AXI4-Lite port is in reset ``axi_awready``, ``axi_wready``,
 ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are low. A write whose

@@ -92,9 +92,11 @@ our management window, which matches before any register is written.
 Pipeline
 ========
 
-Cycle k is the logic between clock edges k and k+1. A header accepted at edge 0
-is in the ingress register during cycle 0. A macro samples the address prepared
-in one cycle at the end of that cycle and delivers its data in the next.
+Cycle k is the logic between clock edges k and k+1. The table counts from the
+edge that takes the header (edge 0), which ends the cycle in which the ports
+specification counts it as accepted, and the header is in the ingress register
+during cycle 0. A macro samples the address prepared in one cycle at the end of
+that cycle and delivers its data in the next.
 
 .. list-table::
    :header-rows: 1
@@ -131,8 +133,11 @@ in one cycle at the end of that cycle and delivers its data in the next.
    * - 12
      - descriptor valid on ``dsc0`` or ``dsc1``
 
-The bound is 13 cycles. We planned 12, which leaves one cycle for the unknown,
-and the testbench measures 12 on the RTL (``+test=latency``).
+In the count of the ports specification, which starts at the cycle of
+acceptance, table cycle 12 is cycle 13. Without contention the descriptor or
+the completion is therefore valid in cycle 13, which is the bound. The
+testbench measures 13 on the RTL (``+test=latency``). The figure of 12 that it
+prints counts from the edge that takes the header.
 Every macro cycle has the read (0.218 ns in the kit's typical view, 0.240 ns
 with the 10% derate) and the wire to the next register, so the checks on the
 read word go in the following cycle. Cycle 11 is the exception. There the
@@ -1120,7 +1125,7 @@ From release 1.1 the switch core may take up to four cycles to return a credit
 (d = 4). At that delay a ``CREDIT_INIT`` of 16 gives one port and class 1.78
 descriptors a cycle pinned and 1.60 unpinned, so the reset value becomes 20,
 which is 2 (6 + 4) at hop selection and leaves 2 at the dequeue above
-2 (5 + 4) = 18. Ports, registers, pipeline depth and the latency of 12 cycles
+2 (5 + 4) = 18. Ports, registers, pipeline depth and the latency of 13 cycles
 stay as they are, and both revisions take the change.
 
 Both layouts were signed off and the chip floorplan is built on them, so the
@@ -1145,7 +1150,7 @@ are:
 How it was made (runs r18 to r23):
 
 - The bench on the patched copy came first (r18): 2.00 headers a cycle at
-  latency 12 for d = 0 to 4 and in an unpinned phase at d = 4, and below
+  latency 13 for d = 0 to 4 and in an unpinned phase at d = 4, and below
   2.00 with 18 and 16 credits, so that the depth is shown to be needed.
 - The edit finds, for each of the 66 bits, the gate where the synchronized
   reset enters its D logic and changes it. Where a gate of the same footprint

@@ -111,7 +111,7 @@ release 1.0 databases, signs them off, makes both ECOs and signs them off.
 What stands:
 
 - The patched bench passes 12 of 12 in both revisions, and its workload
-  measures 2.00 headers a cycle at latency 12 at delays 0 to 4 and in a phase
+  measures 2.00 headers a cycle at latency 13 at delays 0 to 4 and in a phase
   at delay 4 in which no header finds its entry pinned. Built with 18 or 16
   the same bench fails, as review finding R35 asks (r18,
   `runs/r18-eco-bench.rst`).
@@ -126,7 +126,7 @@ What stands:
   and 334 nets rerouted. Equivalence with the patched RTL passes. Setup
   +6.6 ps at SS and hold +5.0 ps at FF (release 1.0: +8.1 and +5.0).
   Sign-off's gate simulation of the ECO'd final netlist measures 2.00
-  headers a cycle and 12 cycles of latency at d = 4, on one flow and in the
+  headers a cycle and 13 cycles of latency at d = 4, on one flow and in the
   unpinned phase (`scripts/netlist_figures.sh ... eco`).
 - **Base revision's ECO: `SIGNOFF PASS pbr_decoder-eco-base: 29 passed`**
   (r23 at 260e189, on the database of r22). Its first ECO (r20) had failed
@@ -210,9 +210,9 @@ a hierarchy does not apply to it.
 
 | target | specification | base revision (r09, RTL b08bf8e) | final revision | release 1.1 ECO, base; final (r22 database, r23 sign-off) |
 |---|---|---|---|---|
-| core clock | 1.0 GHz | setup +3.1 ps at SS, hold +2.3 ps at FF, both modes, extracted (sign-off) | setup +8.1 ps at SS, hold +5.0 ps at FF, both modes, extracted (r15 sign-off) | setup +2.0 ps at SS, hold +1.5 ps at FF (r23, 260e189); +6.6 and +5.0 (r23, fffe8ca) |
+| core clock | 1.0 GHz | setup +3.1 ps at SS, hold +2.3 ps at FF, both modes, extracted (sign-off), estimates (SRAM macros typical only) | setup +8.1 ps at SS, hold +5.0 ps at FF, both modes, extracted (r15 sign-off), estimates (SRAM macros typical only) | estimates (SRAM macros typical only), setup +2.0 ps at SS, hold +1.5 ps at FF (r23, 260e189); +6.6 and +5.0 (r23, fffe8ca) |
 | throughput | 2 headers a cycle | 2.00 (sign-off bench; uniform traffic and single flow, credit return delay 0 to 3) | 2.00 on the RTL and on the routed netlist, 2,674 of 17,632 descriptors through 3, 6 and 12 ways (r15 sign-off gate simulation, `scripts/netlist_figures.sh`) | 2.00 on the RTL at d = 0 to 4 and unpinned at d = 4, and on the routed netlist at d = 4 (r23 gate simulation, 260e189); 2.00 on the RTL at d = 0 to 4 and unpinned at d = 4, and 2.00 on the routed netlist at d = 4, one flow and unpinned (r23 gate simulation) |
-| latency | at most 13 cycles | 12 | 12 on the RTL and on the routed netlist (r15) | 12 on the RTL at d = 0 to 4 (r23); 12 on the RTL and the routed netlist (r23) |
+| latency | at most 13 cycles | 13, counted from the cycle of acceptance (the bench prints 12, counted from the edge that takes the header) | 13 on the RTL and on the routed netlist (r15) | 13 on the RTL at d = 0 to 4 (r23); 13 on the RTL and the routed netlist (r23) |
 | cells | about 50,000 | 62,467 synthesized, 70,902 placed with tree and repair buffers (sign-off); the planned size is corrected to this count (`doc/plan.rst`, "Size") | 63,669 synthesized, 71,809 placed with tree and repair buffers (r15 sign-off) | 62,077 synthesized, 70,922 placed (r23); 63,726 synthesized, 71,827 placed (r23) |
 | starting utilization | 50% | 50.2% after placement (floorplan check); 53.8% routed | 50.9% after placement (f09 floorplan check; synthesis and placement scripts unchanged since); 54.3% routed (r15) | 53.8% routed (r23 own check); 54.3% routed (r23 own check) |
 | SLVT share | at most 35% of cells | 0.9% (647 of 70,494), routed | 0.9% (659 of 71,401), routed (r15) | 0.9% (651 of 70,514), routed (r23); 0.9% (659 of 71,419), routed (r23) |

@@ -287,15 +287,14 @@ port-clocks-fault: $(BUILD)/$(PORT_CLOCKS_FROM) $(BUILD)/1_synth.sdc
 	test $$status -eq 1 && grep -q '^FAIL insertion match' $(BUILD)/port_clocks_fault.log
 
 # SIGN-OFF
-# make signoff rebuilds each revision in REVS to GDS and views, runs the whole sign-off and
-# the project's own scripts on it, then makes release 1.1's ECO on that database
-# (make eco-credit, flow/eco_credit.mk) and signs it off the same way against the patched
-# RTL (signoff/pbr_decoder_eco.toml), and compares the revisions' pins and macros, those
-# of release 1.0 and of the ECOs. The ECO copy of the sources is made once, before the
-# revisions start, since both read it. The
+# make signoff rebuilds each revision in REVS from the patched copy to GDS and views, with
+# the floorplan of release 1.0 beside it, runs the whole sign-off
+# (signoff/pbr_decoder_1_1.toml) and the project's own scripts on it, and compares the
+# revisions' pins and macros with each other and with release 1.0. The patched copy of the
+# sources is made once, before the revisions start, since both read it. The
 # revisions build side by side, each into build/signoff/REV.log, but the stages that need
 # the most memory take one lock, so that only one of them runs at a time: detailed routing
-# (about 27 GB), the ECO's routing, and signoff run, whose checks together held about 20 GB
+# (about 27 GB), the post-route ECO, and signoff run, whose checks together held about 20 GB
 # beside a detailed route and got it killed for want of memory (run r14). The lock also
 # keeps signoff run --record of the two revisions, which writes every revision's rows into
 # one file, from running at once. The project's own scripts after it (Icarus simulations and
@@ -305,9 +304,9 @@ port-clocks-fault: $(BUILD)/$(PORT_CLOCKS_FROM) $(BUILD)/1_synth.sdc
 # if any of them failed. SIGNOFF_ARGS passes --record to signoff run (sign-off refuses
 # --record and --release in one run, since a release compares its figures with the record).
 #
-# make release runs signoff run --release on each revision in REVS and on its ECO, one
-# after the other (each needs about 20 GB), on the builds that make signoff left, into
-# build/signoff/REV-release and build/signoff/eco-REV-release (logs of the same names).
+# make release runs signoff run --release on each revision in REVS, one after the other
+# (each needs about 20 GB), on the builds that make signoff left, into
+# build/signoff/REV-release (log of the same name).
 REVS ?= base final
 SIGNOFF_STAGES := synth floorplan release-floorplan scan place scan_stitch cts global route eco final views \
     signoff-run own-checks

@@ -540,9 +540,10 @@ plan against the requirements gave four cases. Bench results are from
 Review of the late change
 =========================
 
-Release 1.1 raises ``CREDIT_INIT`` from 16 to 20 in both revisions, as a
-functional ECO on the signed-off databases (plan, "Late change: credit depth
-20"). One reading of the change against the requirements and the released RTL
+Release 1.1 raises ``CREDIT_INIT`` from 16 to 20 in both revisions (plan,
+"Release 1.1"). It was first made as a functional ECO on the signed-off
+databases, and R34 and R37 concern that ECO, which ran at the commit that the
+README names; release 1.1 itself is a new layout of the patched copy. One reading of the change against the requirements and the released RTL
 confirmed the counter widths and the loop arithmetic at 20 and gave four
 cases.
 
@@ -612,9 +613,8 @@ cases.
        r15's
      - open: the release 1.0 databases were rebuilt from an empty build
        folder (r17) with every post-route ECO figure equal to r15's, but
-       their sign-off has not run on that rebuild. The release run of 1.1,
-       begun in a clean clone, signs them off before its ECO stages and had
-       not reached that point at the end of its first working period
+       their sign-off has not run on that rebuild. Release 1.1 is laid out
+       anew and no longer builds them
    * - R37
      - The released post-route ECO locks only cells whose master is
        unchanged. An upsized cell that overlaps a locked neighbour is moved

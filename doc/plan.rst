@@ -284,7 +284,7 @@ for unpinned headers. A pinned flow does not need a hop credit, so a single
 flow into one queue keeps two a cycle up to d = 3 as long as its entry stays
 pinned. With a longer delay one port and class gets ``CREDIT_INIT`` / (5 + d)
 descriptors a cycle. From release 1.1 the reset value is 20, which covers
-d <= 4 at both counters (see Late change: credit depth 20).
+d <= 4 at both counters (see "Release 1.1").
 
 The counters must hold ``CREDIT_INIT`` plus one cycle's returns. A dequeue
 counter is never above ``CREDIT_INIT``, because it only gets back what it
@@ -1118,62 +1118,55 @@ the estimate. After synthesis the final netlist of f09 has 1.9% more cells than
 the base of r09 (63,683 against 62,481), and its placement fills 50.9% of the
 rows by the floorplan check.
 
-Late change: credit depth 20
-============================
+Release 1.1
+===========
+
+Release 1.1 changes the released RTL in two places. Each change is a patch in
+``eco/`` that ``make eco-src`` applies, in order, to a copy in the build folder,
+and bench, synthesis, layout and sign-off read that copy. The released RTL,
+bench and scripts stay as they are.
+
+Credit depth 20
+---------------
 
 From release 1.1 the switch core may take up to four cycles to return a credit
 (d = 4). At that delay a ``CREDIT_INIT`` of 16 gives one port and class 1.78
 descriptors a cycle pinned and 1.60 unpinned, so the reset value becomes 20,
 which is 2 (6 + 4) at hop selection and leaves 2 at the dequeue above
 2 (5 + 4) = 18. Ports, registers, pipeline depth and the latency of 13 cycles
-stay as they are, and both revisions take the change.
+stay as they are, and both revisions take the change. ``eco/credit20.patch``
+changes the parameter in the RTL and the reference model, and the bench where
+it assumed 16.
 
-Both layouts were signed off and the chip floorplan is built on them, so the
-change is made as an ECO and the released RTL, bench and scripts stay as they
-are:
+AXI4-Lite reset boundary
+------------------------
 
-- ``eco/credit20.patch`` changes the parameter in the RTL and the reference
-  model, and the bench where it assumed 16. ``make eco-src`` applies it to a
-  copy in the build folder, and bench, synthesis and sign-off of the ECO read
-  that copy.
-- 20 (10100) differs from 16 (10000) only in bit 2, and the counters reset
-  synchronously, so 66 register bits change the value they load in reset
-  (``credit_q[k][2]`` in hop selection, ``credit[q][2]`` in the queue manager,
-  and the two counter read registers). The ECO script changes only the gate
-  where the reset enters each of those bits' D logic, on the signed-off
-  database, with every other cell locked in place (review findings R34 and
-  R37).
-- Its sign-off configuration is that of the revision with the patched copy as
-  design, and a frozen table against the release 1.0 database (pins, pin
-  order, outline, clock tree, placement and the supply layers M8 and M9).
+``eco/axi_reset.patch`` gives ``rst_n`` one synchronizer, whose output one
+register on ``aclk`` takes again as the core reset, and the AXI4-Lite slave's
+readies fall with the synchronizer's output (see "Resets and modes"). The core
+therefore enters and leaves reset at an ``aclk`` edge, one or two ``clk``
+cycles later than in release 1.0.
+The patch also brings the bench to these cycles and adds a test that holds a
+read or a write on the AXI4-Lite port while ``rst_n`` falls at every ``clk``
+offset against it, at both ``aclk`` phases.
 
-How it was made (runs r18 to r23):
+Layout
+------
 
-- The bench on the patched copy came first (r18): 2.00 headers a cycle at
-  latency 13 for d = 0 to 4 and in an unpinned phase at d = 4, and below
-  2.00 with 18 and 16 credits, so that the depth is shown to be needed.
-- The edit finds, for each of the 66 bits, the gate where the synchronized
-  reset enters its D logic and changes it. Where a gate of the same footprint
-  gives the new reset value it is swapped in place (``OA21x2`` to ``OR3x2``,
-  ``NOR2x1`` to ``NAND2x1``, ``AND3x1`` to ``AO21x1``); else it is replaced
-  by a gate of another width placed in free sites (``OA21x2`` to ``OA31x2``,
-  ``AOI21x1`` to ``NAND3x1``); where the reset enters two gates back, an
-  ``OR2x2`` goes in front of D. Each edit is proved on the cells' Liberty
-  functions before it is written, every placed cell stays locked, and only
-  the changed nets are routed again.
-- The repair on the extraction keeps footprints: threshold swaps for setup,
-  hold buffers in free sites. In the base it swapped four cells to bring the
-  worst changed endpoint (``credit_q[21][2]``, behind an inserted ``OR2x2``)
-  from -7.9 to +1.4 ps; the final needed none. The swaps took the wires off
-  their cells' nets, which the first base sign-off found open (r23); the
-  reroute step now routes every net left without wires.
-- Each ECO is signed off under the same locked limits, frozen against the
-  release 1.0 database with the replaced gates listed as exceptions, with
-  equivalence against the patched RTL and bounds on the cells and nets that
-  it changes. The final revision: 57 cells added, 39 removed, 36 resized, 0
-  moved, 334 nets rerouted, setup +6.6 ps and hold +5.0 ps, ``SIGNOFF PASS``
-  (r23). The base: 64 added, 44 removed, 34 resized, 0 moved, 334 rerouted,
-  setup +2.0 ps and hold +1.5 ps, ``SIGNOFF PASS`` (r22, r23).
+Both revisions are laid out anew from the patched copy, with the flow, the
+floorplan and the limits of release 1.0. Their sign-off configuration
+(``pbr_decoder-1.1``) reads the patched copy as its design, proves the layout
+equivalent to the synthesis of that copy, and holds the pins, the pin order,
+the outline and the grid layers M8, V8 and M9 against the floorplan of release
+1.0, built again from the released RTL. Placement, clock tree and wires are
+the new layout's own.
+
+The credit depth alone was first made as an ECO on the signed-off release 1.0
+databases, which changed the reset term of the 66 register bits in place and
+signed off on both revisions. The new layout does not need it. Its script,
+make rules and sign-off configuration (``flow/eco_credit.tcl``,
+``flow/eco_credit.mk``, ``signoff/pbr_decoder_eco.toml``) stay in the tree and
+run at the commit that the README names.
 
 Size
 ====

@@ -22,7 +22,8 @@ mkdir -p "$out"
 
 # ECO COPY
 # The copy is brought up to date first, so that the bench never runs on a stale patch.
-# The ECO design file must equal the released one but for its paths into the copy.
+# The ECO design file must equal the released one but for its paths into the copy and
+# for tests that a run names after its released ones.
 if [ -n "$copy" ]; then
     make --no-print-directory eco-src || { echo "make eco-src failed"; exit 1; }
     python3 - "${design/.eco/}" "$design" "$copy" <<'PY' || exit 1
@@ -33,6 +34,14 @@ expected['files'] = [prefix + f for f in expected['files']]
 expected['bench']['files'] = [prefix + f for f in expected['bench']['files']]
 expected['model'] = prefix + expected['model']
 eco = json.load(open(eco_file))
+def extends(released, run):
+    words, more = released.split(), run.split()
+    return len(words) == len(more) and all(
+        word == other or (word.startswith('+test=') and other.startswith(word + ','))
+        for word, other in zip(words, more))
+runs = eco.get('bench', {}).get('plusargs') or []
+if len(runs) == len(expected['bench']['plusargs']) and all(map(extends, expected['bench']['plusargs'], runs)):
+    expected['bench']['plusargs'] = runs
 keys = sorted(k for k in set(eco) | set(expected) if eco.get(k) != expected.get(k))
 if keys:
     raise SystemExit(f"{eco_file} differs from {released_file} in more than its paths into {prefix}: {', '.join(keys)}")

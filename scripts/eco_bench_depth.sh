@@ -2,7 +2,9 @@
 # Usage: scripts/eco_bench_depth.sh DEPTH [PLUSARGS ...]
 # Runs the bench of the ECO copy with CREDIT_INIT set to DEPTH in the RTL and in the
 # reference model alike, every entry of the ECO design file or only the one given.
-# DEPTH 20 is the patch as it stands, and 16 gives the RTL of release 1.0.
+# The copy takes the credit patch at DEPTH and then eco/axi_reset.patch. DEPTH 20 is
+# the patches as they stand, and 16 with ECO_CREDIT_ONLY=1, which leaves the reset
+# patch out, gives the RTL of release 1.0.
 # ECO_FAULT names a further patch on the copy, and ECO_DEPTH_BUILD the build folder.
 set -euo pipefail
 cd "$(dirname "$0")/.."
@@ -22,6 +24,7 @@ case "$rev" in
 esac
 out=${ECO_DEPTH_BUILD:-build/eco/depth$depth}/$rev
 patch_file=${ECO_PATCH:-eco/credit20.patch}
+reset_patch=eco/axi_reset.patch
 mkdir -p "$out"
 
 # PATCH AT THIS DEPTH
@@ -33,14 +36,20 @@ done
 sed -e "s/^+  parameter int CREDIT_INIT = 20\$/+  parameter int CREDIT_INIT = $depth/" \
     -e "s/^+  localparam int CREDIT_INIT_SPEC = 20;\$/+  localparam int CREDIT_INIT_SPEC = $depth;/" \
     "$patch_file" > "$out/credit.patch"
+patches=$out/credit.patch
+case "${ECO_CREDIT_ONLY:-0}" in
+    0) patches="$patches $reset_patch" ;;
+    1) ;;
+    *) echo "ECO_CREDIT_ONLY is 0 or 1, not $ECO_CREDIT_ONLY"; exit 1 ;;
+esac
 if [ -n "${ECO_FAULT:-}" ]; then
     [ -f "$ECO_FAULT" ] || { echo "missing $ECO_FAULT"; exit 1; }
-    cat "$ECO_FAULT" >> "$out/credit.patch"
+    patches="$patches $ECO_FAULT"
 fi
 
 # COPY
 src=$out/src
-make --no-print-directory eco-src ECO_PATCH="$out/credit.patch" ECO_SRC="$src" > "$out/eco-src.log" 2>&1 \
+make --no-print-directory eco-src ECO_PATCH="$patches" ECO_SRC="$src" > "$out/eco-src.log" 2>&1 \
     || { cat "$out/eco-src.log"; echo "the copy at depth $depth was not made"; exit 1; }
 grep -qxF "  parameter int CREDIT_INIT = $depth" "$src/rtl/pbr_decoder.sv" \
     || { echo "$src/rtl/pbr_decoder.sv does not set CREDIT_INIT to $depth"; exit 1; }
@@ -70,7 +79,7 @@ defines=$(read_json "' '.join('-D' + x for t in (d, d['bench']) for x in
     ([f'{k}={v}' for k, v in t['defines'].items()] if isinstance(t.get('defines'), dict) else (t.get('defines') or [])))")
 
 # BUILD
-echo "revision $rev, CREDIT_INIT $depth${ECO_FAULT:+, fault $ECO_FAULT}, defines: ${defines:-none}, sources in $src"
+echo "revision $rev, CREDIT_INIT $depth, patches $patches, defines: ${defines:-none}, sources in $src"
 verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j "${BENCH_JOBS:-2}" --timescale 1ns/1ps \
     --top-module "$top" -Mdir "$out/obj" -o sim $defines \
     $rtl $models "$stdcell" $bench > "$out/build.log" 2>&1 \

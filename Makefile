@@ -18,7 +18,7 @@ export BUILD
 export TMPDIR := /tmp
 
 .PHONY: test reset-sim reset-sim-fault reset-sim-netlist-fault synth floorplan scan place check-floorplan check-floorplan-fault clean FORCE
-.PHONY: signoff signoff-revision signoff-run own-checks netlist-figures-fault check-cts check-final coordinates compare-coordinates compare-coordinates-fault port-clocks port-clocks-fault
+.PHONY: signoff signoff-revision signoff-run own-checks netlist-figures-fault netlist-figures-d4-fault check-cts check-final coordinates compare-coordinates compare-coordinates-fault port-clocks port-clocks-fault
 .PHONY: reset-paths reset-paths-fault release base-unchanged-fault
 
 # TESTS
@@ -408,6 +408,20 @@ netlist-figures-fault:
 	status=0; scripts/netlist_figures.sh $(BUILD)/figures_fault > $(BUILD)/figures_fault.log || status=$$?; \
 	cat $(BUILD)/figures_fault.log; \
 	test $$status -eq 1 && grep -q '^FAIL run.test=workload.*headers_per_cycle 1.90' $(BUILD)/figures_fault.log
+
+# The figures at a credit return delay of 4 must fail on a copy of the workload log in which
+# the headers a cycle at that delay read 1.90.
+netlist-figures-d4-fault:
+	rm -rf $(BUILD)/figures_d4_fault && mkdir -p $(BUILD)/figures_d4_fault/gatesim/final
+	ls $(SIGNOFF_OUT)/gatesim/final/run.test=*.log > /dev/null
+	for log in $(SIGNOFF_OUT)/gatesim/final/run.test=*.log; do \
+	    sed 's/^FIGURE headers_per_cycle_d4 .*/FIGURE headers_per_cycle_d4 1.90/' "$$log" \
+	        > $(BUILD)/figures_d4_fault/gatesim/final/$$(basename "$$log"); \
+	done
+	status=0; scripts/netlist_figures.sh $(BUILD)/figures_d4_fault eco > $(BUILD)/figures_d4_fault.log || status=$$?; \
+	cat $(BUILD)/figures_d4_fault.log; \
+	test $$status -eq 1 && grep -q '^FAIL run.test=workload.*headers_per_cycle_d4 1.90' $(BUILD)/figures_d4_fault.log \
+	    && ! grep -q '^FAIL .*headers_per_cycle ' $(BUILD)/figures_d4_fault.log
 
 clean:
 	rm -rf $(BUILD)

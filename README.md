@@ -261,38 +261,33 @@ exchanged and on one with an inverter upsized (`make base-unchanged-fault`).
 
 ## Using it
 
-    make test          # build the testbench with Verilator and run every bench entry
-    make test REV=final
-    make place         # synthesis, floorplan, scan swap, placement (build/base)
+    make eco-src       # the patched copy of the sources (build/eco/src): eco/credit20.patch, then eco/axi_reset.patch
+    make eco-src-fault # a patch that does not apply exactly leaves no copy
+    make test-eco      # the testbench of the patched copy with Verilator, every bench entry
+    make test-eco REV=final
+    make test-eco-fault            # copies that must fail: 18 and 16 credits, faults, the reset before its mend
+    make test-eco-depth ECO_DEPTH=18 ECO_DEPTH_TEST=+test=workload
+    make test          # the bench of the released RTL (release 1.0)
+    make place         # synthesis of the patched copy, floorplan, scan swap, placement (build/base)
     make route         # scan stitching, clock trees, global and detailed routing
     make eco           # post-route repair on extracted parasitics (5_eco.odb)
     make final         # database, DEF, netlist, GDS and picture (6_final.*)
     make views         # GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF, SDC by mode
+    make release-floorplan   # the floorplan of release 1.0 from the released RTL (build/release-1.0/REV)
     make signoff       # both revisions side by side to GDS and views, signoff run and the
-                       # project's own checks, then release 1.1's ECO of each and its sign-off;
-                       # routing, ECO and sign-off take one lock (memory)
+                       # project's own checks; routing, ECO and sign-off take one lock (memory)
     make signoff SIGNOFF_ARGS=--record   # and write the sign-off figures to runs/signoff.csv
-    make release       # signoff run --release on each revision's build and its ECO (after the above)
+    make release       # signoff run --release on each revision's build (after the above)
     make check-floorplan check-floorplan-fault
     make reset-sim reset-sim-fault reset-paths reset-paths-fault
-    make scan_shift port-clocks port-clocks-fault coordinates
+    make scan_shift port-clocks port-clocks-fault coordinates release-coordinates
+    make netlist-figures-fault netlist-figures-d4-fault
     make model         # the Murphi models (outside CI)
-    signoff run signoff/pbr_decoder.toml --only lock,design,bench --out build/fn
-    signoff run signoff/pbr_decoder.toml -D revision=final -D design_file=design.final.json \
+    signoff run signoff/pbr_decoder_1_1.toml --only lock,design,bench --out build/fn
+    signoff run signoff/pbr_decoder_1_1.toml -D revision=final -D design_file=design.eco.final.json \
         --only lock,design,bench --out build/fn_final
     scripts/base_unchanged.sh BEFORE.v AFTER.v   # two base netlists: same cells, proven equal
     make base-unchanged-fault                   # that check on two bad copies of build/base/1_synth.v
-    make eco-src eco-src-fault   # the patched copy of release 1.1 (build/eco/src), and a patch that must not apply
-    make test-eco test-eco-fault # the bench on that copy, and on copies at 18 and 16 credits and with faults
-    make test-eco-depth ECO_DEPTH=18 ECO_DEPTH_TEST=+test=workload
-    make synth-eco REV=base      # synthesis of the patched RTL (build/eco-base-synth)
-    make eco-credit REV=base     # the ECO on the signed-off database, into build/eco-base
-    make eco-signoff-revision REV=base   # signoff run of the ECO (signoff/pbr_decoder_eco.toml)
-                                 # into build/signoff/eco-base, then its own checks (eco-own-checks)
-    make eco-credit-edit-fault eco-netlist-figures-fault REV=base   # the ECO's own fault cases
-    scripts/eco_frozen.py base build/eco-base/5_credit_edit.txt RUN   # writes signoff/pbr_decoder_eco_base.toml
-    CENSUS_ODB=build/final/5_eco_repair.odb openroad -no_init -exit scripts/pin_access_census.tcl   # r21
-    signoff run signoff/pbr_decoder_eco.toml --only lock,design,bench,coverage,mutants --out build/fn_eco
 
 `REV=final` selects the final revision (3-, 6- and 12-way interleave) for every
 target; both revisions read one outline. `make views` writes the hand-off

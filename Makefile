@@ -364,7 +364,7 @@ signoff-revision:
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
-signoff-run: $(BUILD)/6_final.gds $(RELEASE_FLOORPLAN)
+signoff-run: $(BUILD)/6_final.gds release-floorplan
 	signoff run $(SIGNOFF_CONFIG) -D revision=$(REV) -D design_file=$(DESIGN_FILE) --out $(SIGNOFF_OUT) \
 	    $(SIGNOFF_ARGS)
 
@@ -391,8 +391,6 @@ RELEASE_FLOORPLAN = $(RELEASE_BUILD)/2_floorplan.odb
 .PHONY: release-floorplan release-coordinates
 release-floorplan:
 	$(MAKE) --no-print-directory floorplan REV=$(REV) BUILD=$(RELEASE_BUILD) RTL="$(RTL_NAMES)" ECO_SRC_READY=1
-
-$(RELEASE_FLOORPLAN): release-floorplan
 
 release-coordinates: $(BUILD)/coordinates.txt release-floorplan
 	ODB=$(RELEASE_FLOORPLAN) OUT=$(RELEASE_BUILD)/coordinates.txt $(OPENROAD) -no_init -exit scripts/write_coordinates.tcl

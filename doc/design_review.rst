@@ -545,7 +545,8 @@ Release 1.1 raises ``CREDIT_INIT`` from 16 to 20 in both revisions (plan,
 databases, and R34 and R37 concern that ECO, which ran at the commit that the
 README names; release 1.1 itself is a new layout of the patched copy. One reading of the change against the requirements and the released RTL
 confirmed the counter widths and the loop arithmetic at 20 and gave four
-cases.
+cases. R38 concerns the reset boundary of the AXI4-Lite port, which release 1.1
+also changes.
 
 .. list-table::
    :header-rows: 1
@@ -630,3 +631,24 @@ cases.
        and masters). The error path
        (new gates or hold buffers that do not fit among the locked cells)
        has not been met in a run and has no fault case
+   * - R38
+     - The AXI4-Lite slave took ``rst_n`` through a synchronizer of its own on
+       ``aclk`` and registered its readies from it, so the readies fell two or
+       three ``aclk`` edges after the pin. The core showed its reset state
+       from ``clk`` cycle 4, and a transfer offered while ``rst_n`` fell was
+       taken in ``clk`` cycle 4 or 5, inside the core reset. A pulse of three
+       ``clk`` edges could also reach one synchronizer and not the other.
+     - high
+     - One synchronizer of ``rst_n`` on ``clk``, whose output a register on
+       ``aclk`` takes again as the core reset for the core and the slave
+       alike. The readies fall with the synchronizer's output, one ``aclk``
+       cycle ahead of the core reset (ports specification, "Clocks and
+       resets").
+     - ``+test=rst_core_axi``: a read or a write held on the port while
+       ``rst_n`` falls at every ``clk`` offset from -12 to +16, at both
+       ``aclk`` phases, failing on any ready high in an ``aclk`` cycle that
+       ends in a ``clk`` cycle of the core reset
+     - pass on the patched RTL, both revisions (``make test-eco``, 174
+       resets, 0 readies high in the core reset). On the copy with release
+       1.0's reset the test fails on its first reset (``make
+       test-eco-fault``, case ``axi_reset_unmended``)

@@ -1,13 +1,14 @@
 ROUTE_THREADS ?= 12
 KLAYOUT_VERSION := $(PYTHON_EXE) -c "import klayout.db; print(klayout.db.__version__)"
 
-.PHONY: scan_stitch cts global route eco final scan_shift
+.PHONY: scan_stitch cts global route eco eco_vt final scan_shift
 
 scan_stitch: $(BUILD)/3_scan.odb
 cts: $(BUILD)/4_cts.odb
 global: $(BUILD)/5_global.odb
 route: $(BUILD)/5_route.odb
 eco: $(BUILD)/5_eco.odb
+eco_vt: $(BUILD)/5_eco_vt.odb
 final: $(BUILD)/6_final.gds
 
 # SCAN STITCHING
@@ -113,10 +114,36 @@ $(BUILD)/5_eco.odb: $(BUILD)/5_eco.key
 	    source=$(BUILD)/5_eco_round$$round.odb; \
 	done
 
-# FINAL VIEWS
-FINAL_INPUTS := $(BUILD)/5_eco.odb flow/final.tcl flow/stream_gds.py flow/settings.tcl
+# THRESHOLD SWAPS ON THE ROUTED BLOCK
+# Setup left after the ECO rounds is mended by threshold swaps alone, timed on the
+# extraction of the ECO's database, which the swaps keep valid. Hold at the fast corner
+# must stay met; setup is reported, and sign-off judges it.
+ECO_VT_INPUTS := $(BUILD)/5_eco.odb $(BUILD)/5_eco.spef flow/eco_vt.tcl flow/settings.tcl
 
-$(BUILD)/6_final.key: $(BUILD)/5_eco.odb FORCE
+$(BUILD)/5_eco_vt.key: $(BUILD)/5_eco.odb FORCE
+	$(call key,$(ECO_VT_INPUTS),$(OPENROAD_VERSION))
+
+$(BUILD)/5_eco_vt.odb: $(BUILD)/5_eco_vt.key
+	STEP=swap $(OPENROAD) -no_init -exit flow/eco_vt.tcl > $(BUILD)/5_eco_vt.log 2>&1
+	STEP=check CORNER=fast $(OPENROAD) -no_init -exit flow/eco_vt.tcl > $(BUILD)/5_eco_vt_fast.log 2>&1
+	STEP=check CORNER=slow $(OPENROAD) -no_init -exit flow/eco_vt.tcl > $(BUILD)/5_eco_vt_slow.log 2>&1 \
+	    || grep -q 'FLW-0081' $(BUILD)/5_eco_vt_slow.log
+	grep -h '^eco_vt:' $(BUILD)/5_eco_vt.log $(BUILD)/5_eco_vt_fast.log $(BUILD)/5_eco_vt_slow.log
+	cp $(BUILD)/5_eco_vt_swap.odb $@
+
+# The hold check must fail on the swapped database when it asks for more hold than the
+# block has (10 ps at the fast corner).
+.PHONY: eco-vt-fault
+eco-vt-fault: $(BUILD)/5_eco_vt.odb
+	status=0; ECO_VT_HOLD_MARGIN=10 STEP=check CORNER=fast $(OPENROAD) -no_init -exit flow/eco_vt.tcl \
+	    > $(BUILD)/5_eco_vt_fault.log 2>&1 || status=$$?; \
+	grep '^eco_vt:\|FLW-0080' $(BUILD)/5_eco_vt_fault.log; \
+	test $$status -ne 0 && grep -q 'FLW-0080' $(BUILD)/5_eco_vt_fault.log
+
+# FINAL VIEWS
+FINAL_INPUTS := $(BUILD)/5_eco_vt.odb flow/final.tcl flow/stream_gds.py flow/settings.tcl
+
+$(BUILD)/6_final.key: $(BUILD)/5_eco_vt.odb FORCE
 	$(call key,$(FINAL_INPUTS),$(OPENROAD_VERSION); $(KLAYOUT_VERSION))
 
 $(BUILD)/6_final.gds: $(BUILD)/6_final.key

@@ -2,7 +2,7 @@ source flow/settings.tcl
 
 set build $::env(BUILD)
 set_thread_count $thread_count
-read_db $build/5_eco.odb
+read_db $build/5_eco_vt.odb
 
 # DATABASE, DEF AND NETLIST
 # Taps and fill have no function, so the netlist leaves them out.

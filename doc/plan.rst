@@ -1161,6 +1161,13 @@ the outline and the grid layers M8, V8 and M9 against the floorplan of release
 1.0, built again from the released RTL. Placement, clock tree and wires are
 the new layout's own.
 
+After the post-route ECO, whatever setup is still missing at the slow corner is
+mended by threshold swaps alone (``flow/eco_vt.tcl``). A swap keeps the cell's
+footprint and pins, so the routed wires and their extraction stay valid and the
+slack is exact. A resized cell's nets are drawn again, and on the base the
+setup that the ECO's estimates promised was lost after each detailed route
+(run r24). The swaps keep hold at the fast corner met.
+
 The credit depth alone was first made as an ECO on the signed-off release 1.0
 databases, which changed the reset term of the 66 register bits in place and
 signed off on both revisions. The new layout does not need it. Its script,

@@ -322,3 +322,17 @@ standard cells without taps, fill or macros.
      - final 71,827, base 70,922 placed
      - final 9,876.7
      - r23-eco-signoff.rst
+   * - r24
+     - released RTL with ``eco/credit20.patch`` and ``eco/axi_reset.patch``,
+       44caf24 to d3cd1f7
+     - release 1.1 laid out anew, both revisions, to ``SIGNOFF PASS``
+       (``pbr_decoder-1.1-base`` and ``-final``, 29 passed each); base ECO
+       rounds ended at -44.4, then 56 threshold swaps
+     - base +0.07, final +11.2 (SS), extracted
+     - 0
+     - base +5.1, final +2.6 (FF)
+     - 0 at global route
+     - 0
+     - base 70,550 placed (63,074 synthesized), final 62,777 synthesized
+     - base 9,780.7, final 9,807.5
+     - r24-release-1.1-layout.rst

@@ -1,4 +1,58 @@
 name,figure,value
+pbr_decoder-1.1-base,bench_headers_per_cycle,2
+pbr_decoder-1.1-base,bench_headers_per_cycle_d0,2
+pbr_decoder-1.1-base,bench_headers_per_cycle_d1,2
+pbr_decoder-1.1-base,bench_headers_per_cycle_d2,2
+pbr_decoder-1.1-base,bench_headers_per_cycle_d3,2
+pbr_decoder-1.1-base,bench_headers_per_cycle_d4,2
+pbr_decoder-1.1-base,bench_headers_per_cycle_d4_unpinned,2
+pbr_decoder-1.1-base,bench_latency_cycles,12
+pbr_decoder-1.1-base,bench_latency_cycles_d0,12
+pbr_decoder-1.1-base,bench_latency_cycles_d1,12
+pbr_decoder-1.1-base,bench_latency_cycles_d2,12
+pbr_decoder-1.1-base,bench_latency_cycles_d3,12
+pbr_decoder-1.1-base,bench_latency_cycles_d4,12
+pbr_decoder-1.1-base,bench_latency_cycles_d4_unpinned,12
+pbr_decoder-1.1-base,cell_area_um2,9780.75
+pbr_decoder-1.1-base,core_area_um2,28367.4
+pbr_decoder-1.1-base,die_area_um2,29115.1
+pbr_decoder-1.1-base,excepted_endpoints,8
+pbr_decoder-1.1-base,exceptions,5
+pbr_decoder-1.1-base,hold_slack_ns,0.005085
+pbr_decoder-1.1-base,max_delays_ns,1
+pbr_decoder-1.1-base,period_ns,1
+pbr_decoder-1.1-base,power_mw,104.176
+pbr_decoder-1.1-base,setup_slack_ns,6.7e-05
+pbr_decoder-1.1-base,synth_cells,63074
+pbr_decoder-1.1-base,timed_endpoints,45895
+pbr_decoder-1.1-base,wire_length_um,516849
+pbr_decoder-1.1-final,bench_headers_per_cycle,2
+pbr_decoder-1.1-final,bench_headers_per_cycle_d0,2
+pbr_decoder-1.1-final,bench_headers_per_cycle_d1,2
+pbr_decoder-1.1-final,bench_headers_per_cycle_d2,2
+pbr_decoder-1.1-final,bench_headers_per_cycle_d3,2
+pbr_decoder-1.1-final,bench_headers_per_cycle_d4,2
+pbr_decoder-1.1-final,bench_headers_per_cycle_d4_unpinned,2
+pbr_decoder-1.1-final,bench_latency_cycles,12
+pbr_decoder-1.1-final,bench_latency_cycles_d0,12
+pbr_decoder-1.1-final,bench_latency_cycles_d1,12
+pbr_decoder-1.1-final,bench_latency_cycles_d2,12
+pbr_decoder-1.1-final,bench_latency_cycles_d3,12
+pbr_decoder-1.1-final,bench_latency_cycles_d4,12
+pbr_decoder-1.1-final,bench_latency_cycles_d4_unpinned,12
+pbr_decoder-1.1-final,cell_area_um2,9807.46
+pbr_decoder-1.1-final,core_area_um2,28367.4
+pbr_decoder-1.1-final,die_area_um2,29115.1
+pbr_decoder-1.1-final,excepted_endpoints,8
+pbr_decoder-1.1-final,exceptions,5
+pbr_decoder-1.1-final,hold_slack_ns,0.002612
+pbr_decoder-1.1-final,max_delays_ns,1
+pbr_decoder-1.1-final,period_ns,1
+pbr_decoder-1.1-final,power_mw,104.319
+pbr_decoder-1.1-final,setup_slack_ns,0.011244
+pbr_decoder-1.1-final,synth_cells,62777
+pbr_decoder-1.1-final,timed_endpoints,45989
+pbr_decoder-1.1-final,wire_length_um,520028
 pbr_decoder-base,bench_headers_per_cycle,2
 pbr_decoder-base,bench_latency_cycles,12
 pbr_decoder-base,cell_area_um2,9784.58

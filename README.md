@@ -9,7 +9,7 @@ traffic on one link, rewrites the header to port-based form and presents it to
 the switch core. It is built as one flat ASAP7 block at 1.0 GHz with 14 SRAM
 macros, in a base revision and a final revision that share one outline.
 
-![routed base revision, run r15](runs/r15_base_route.png)
+![routed base revision of release 1.1, run r24](runs/r24_base_route.png)
 
 ## Status
 
@@ -84,8 +84,8 @@ Release 1.0 is commit 571c2f0, which lands the record of r15; between fa75612
 and it only the README, the integration notes and the files under `runs/`
 change. A tag `v1.0` was made on that commit in the working clone, but tags
 are not part of what lands, so the table below, not a tag, names each release.
-Since release 1.0 only a check's fault case, its run record (r16) and documents
-have changed; no stage's input has.
+`make` at commit 571c2f0 rebuilds release 1.0 from the released RTL; from
+release 1.1 on, `make` lays out the patched copy (below).
 On the machine of r13 to r15 every stage runs 1.7 to 2.3 times slower than on
 r11's, and `make signoff` took 7 h 13 min of machine time, more than one
 working period: it was stopped by hand 5 h 18 min in, at
@@ -97,137 +97,155 @@ r14 was killed for want of memory beside the final's sign-off), the project's
 own scripts run after `signoff run` outside the lock, and `make release` runs
 the revisions one after the other.
 
-**Release 1.1: ECO signed off on both revisions; not released.** Release 1.1 raises `CREDIT_INIT` from 16 to 20 in both
-revisions, so that one port and class takes two descriptors a cycle at a
-switch-core credit return delay of four cycles (`doc/plan.rst`, "Late change:
-credit depth 20"). The released RTL, bench and scripts stay as they are, and
-`make` still rebuilds the release 1.0 databases. The change is
-`eco/credit20.patch`, which `make eco-src` applies to a copy in the build
-folder, and an ECO script on each revision's signed-off database (`make
-eco-credit REV=base|final`), with its own sign-off configuration
-(`signoff/pbr_decoder_eco.toml`, with a frozen table against the release 1.0
-database in `signoff/pbr_decoder_eco_REV.toml`). `make signoff` now builds the
-release 1.0 databases, signs them off, makes both ECOs and signs them off.
-What stands:
+**Release 1.1: signed off on both revisions (r24), not yet released.** Release 1.1 changes the released RTL by two
+patches, which `make eco-src` applies in order to a copy in the build folder
+(`doc/plan.rst`, "Release 1.1"). `eco/credit20.patch` raises `CREDIT_INIT`
+from 16 to 20 in both revisions, so that one port and class takes two
+descriptors a cycle at a switch-core credit return delay of four cycles.
+`eco/axi_reset.patch` gives `rst_n` one synchronizer, on `clk`, whose output
+a register on `aclk` takes again as the core reset for the core and the
+AXI4-Lite slave alike; the slave's readies fall one `aclk` cycle ahead of
+it, so no AXI4-Lite transfer is taken in an `aclk` cycle that ends in a
+`clk` cycle of the core reset (`doc/interface.rst`, "Clocks and resets";
+review finding R38). The released RTL in `rtl/` stays as it is. `make` lays
+out both revisions anew from the patched copy with the flow, floorplan and
+limits of release 1.0, and signs them off with `signoff/pbr_decoder_1_1.toml`:
+the patched copy is the design, equivalence proves the layout against the
+copy's synthesis, and the frozen table holds pins, pin order, outline and the
+grid layers M8, V8 and M9 against the floorplan of release 1.0, built again
+from the released RTL (`make release-floorplan`). Placement, clock tree and
+wires are the new layout's own, so the frozen table keeps no placement or
+clock tree, and the cell and net figures of the earlier ECO have no bound
+here.
 
-- The patched bench passes 12 of 12 in both revisions, and its workload
-  measures 2.00 headers a cycle at latency 13 at delays 0 to 4 and in a phase
-  at delay 4 in which no header finds its entry pinned. Built with 18 or 16
-  the same bench fails, as review finding R35 asks (r18,
-  `runs/r18-eco-bench.rst`).
-- **Final revision's ECO: `SIGNOFF PASS pbr_decoder-eco-final: 29 passed`**
-  (r23 at fffe8ca, on the database of r22; `runs/r23-eco-signoff.rst`).
-  The edit changed 36 gates in place, replaced 39 and put 18 gates in front
-  of D for the 66 registers; its detailed route of 297 nets ended in the
-  first attempt with 0 violations, and no repair was needed (r22,
-  `runs/r22-eco-credit-both.rst`). Frozen against release 1.0: pins, pin
-  order, outline, clock tree, placement (39 replaced gates excepted) and M8,
-  V8 and M9 unchanged, with 57 cells added, 39 removed, 36 resized, 0 moved
-  and 334 nets rerouted. Equivalence with the patched RTL passes. Setup
-  +6.6 ps at SS and hold +5.0 ps at FF (release 1.0: +8.1 and +5.0).
-  Sign-off's gate simulation of the ECO'd final netlist measures 2.00
-  headers a cycle and 13 cycles of latency at d = 4, on one flow and in the
-  unpinned phase (`scripts/netlist_figures.sh ... eco`).
-- **Base revision's ECO: `SIGNOFF PASS pbr_decoder-eco-base: 29 passed`**
-  (r23 at 260e189, on the database of r22). Its first ECO (r20) had failed
-  sign-off on parasitics: the repair's four threshold swaps, made inside
-  incremental global routing, took the wires off 11 nets, and the reroute
-  step copied the database without a route. The reroute step now counts the
-  nets without wires and routes them, and fails on a final database that
-  still has one (fffe8ca, `scripts/eco_unrouted.tcl`, `make
-  eco-unrouted-fault`). Made again with it (r22), the 11 nets routed with 0
-  violations; frozen: 64 cells added, 44 removed, 34 resized, 0 moved, 332
-  nets rerouted; setup +2.0 ps at SS and hold +1.5 ps at FF (release 1.0:
-  +3.1 and +2.3). Every own script passes on both ECOs, and die, 951 pin
-  shapes and 14 macros are identical to release 1.0 of each revision and
-  between the two ECOs (`scripts/compare_coordinates.sh`).
+Run r24 is that build: one `make signoff SIGNOFF_ARGS=--record` in a clean
+clone with an empty build folder, started at 44caf24 and brought to d3cd1f7
+before any stage that the later commits change had run
+(`runs/r24-release-1.1-layout.rst`; figures in `runs/signoff.csv`):
 
-Open for release 1.1:
+- **Base: `SIGNOFF PASS pbr_decoder-1.1-base: 29 passed`.** Setup +0.07 ps at
+  SS and hold +5.1 ps at FF, both modes, extracted; 63,074 cells synthesized,
+  70,550 placed. The post-route ECO's three rounds each lost on the routed
+  block the setup that their estimates had promised, and the last ended at
+  -44.4 ps after a slew buffer on a 109-load net. Threshold swaps on the routed
+  block, timed on its extraction (`flow/eco_vt.tcl`, 56 swaps), brought it to
+  +0.1 ps; the margin is thin.
+- **Final: `SIGNOFF PASS pbr_decoder-1.1-final: 29 passed`.** Setup +11.2 ps
+  at SS and hold +2.6 ps at FF; 62,777 cells synthesized. Its ECO found no
+  miss, and the threshold-swap stage made no swap.
+- In both, the frozen table passes with 0 changes to pins, pin order,
+  outline and M8, V8 and M9 against release 1.0, equivalence with the synthesis
+  of the patched copy passes, and the gate simulation of the synthesized and
+  routed netlists passes 24 of 24 runs, `rst_core_axi` among them.
+- The project's own scripts pass on both revisions but one: scan shift, the
+  four-state reset simulation of the patched RTL and of the routed netlists
+  (four age-counter flops of the base and six of the final resolved by proof),
+  reset paths, the floorplan and scan check, coordinates, the workload figures
+  of the routed netlist at d = 4, and die, 951 pin shapes and 14 macros
+  identical to release 1.0's floorplan and between the revisions. The `clk`
+  and `aclk` insertion match misses its 30 ps at SS in both revisions, by 0.4
+  and 0.9 ps (-30.4 and -30.9 ps; -15.4 and -16.3 ps at FF), and stands in
+  `signoff/pending`.
+  
 
-- The release run: `make signoff SIGNOFF_ARGS=--record` of the four
-  configurations started in a clean clone of 73aad0d with an empty build
-  folder at 06:35 UTC on 2026-12-23, and was brought to fffe8ca at 07:53,
-  before any ECO stage ran (no input of a release 1.0 stage differs between
-  the two). It needs more than one working period and is to be continued in
-  its build folder, then `make release`. At the end of its first working
-  period it had run synthesis to global routing of both revisions; its
-  detailed routes waited for the routing lock while r23's sign-offs ran
-  (08:47 to 12:25 UTC), and the base's began at 12:25. Its sign-off of the rebuilt release
-  1.0 databases is what review finding R36 waits for.
-- The cause of the ECO's DRT-1231 stop on the final revision is not named.
-  The geometry read in r19 (a pin shape across a global-routing cell line
-  with its access points on one side) is shared by 23,492 pins met by their
-  wire beyond the line only, and by 89 met on both sides, the failing pin
-  among them, and 88 of those routed; so it is no pre-check (r21,
-  `runs/r21-pin-access-census.rst`). Naming the cause needs the router's own
-  account of the worker (a debug route of the released ECO, not run). The
-  ECO of release 1.1 keeps its retry on DRT-1231; neither revision's ECO met
-  it. The released post-route ECO and `flow/eco_access_final.txt` stay as
-  they are (review finding R36).
-- The hand-off SDCs give the clock arrivals as numbers, one file a mode and
-  corner, and read in a plain `sta` session (`make views`, fault case `make
-  views-sdc-fault`). On the base of r17 every port group's slack equals the
-  sign-off form within 0.001 ps at SS and FF, and on the final ECO of r22
-  each is within 1 ps of the project's SDC read on the database at SS, TT
-  and FF in both modes; the release 1.0 final revision's views are rebuilt with
-  these scripts in the release run.
-- `.ci/run` passed on the landing of 9aac14f (2,631 s), with the ECO steps.
+- The bench of the patched copy passes 12 of 12 runs in both revisions
+  (`make test-eco`). Its workload measures 2.00 headers a cycle at credit
+  return delays 0 to 4 and in a phase at delay 4 in which no header finds its
+  entry pinned, with a latency of 13 cycles (the bench prints 12, counted from
+  the edge that takes the header). Built with 18 or 16 credits it fails, as
+  review finding R35 asks. Test `rst_core_axi` holds a read or a write on the
+  AXI4-Lite port while `rst_n` falls at every `clk` offset from -12 to +16, at
+  both `aclk` phases (174 resets), and finds no ready high in an `aclk` cycle
+  that ends in the core reset; on a copy with the reset of release 1.0 it fails
+  on its first reset (`make test-eco-fault`, case `axi_reset_unmended`).
+  Mutants 30 of 30 (20 of 20 in control logic) and coverage 100% of lines and
+  branches in both revisions (`signoff run --only ...mutants,coverage`, before
+  the release run).
+
+The credit depth was first made as a functional ECO on the signed-off release
+1.0 databases, which changed the reset term of the 66 affected register bits
+in place and ended `SIGNOFF PASS pbr_decoder-eco-base: 29 passed` and `SIGNOFF
+PASS pbr_decoder-eco-final: 29 passed` (r22, r23). The new layout does not need
+it. Its script and make rules (`flow/eco_credit.tcl`, `flow/eco_credit.mk`,
+`scripts/eco_frozen.py`, `scripts/eco_unrouted.tcl`,
+`scripts/pin_access_census.tcl`) and sign-off configuration
+(`signoff/pbr_decoder_eco.toml`, `signoff/pbr_decoder_eco_base.toml`,
+`signoff/pbr_decoder_eco_final.toml`) stay in the tree, outside `make` and CI,
+and run at commit 6d7887e, where `make signoff` builds release 1.0 and then
+that ECO.
 
 Open items and known weaknesses:
 
-- The ECO's detailed route stopped with DRT-1231 on
-  `u_queue_manager.row_entry[1][484]_reg/SI` in the final revision's first
-  round in r13 and r14 (and on an unnamed pin in r11), and then routed again
-  with that pin's net unrouted too (44 minutes lost in r14). The pin is now
-  listed in `flow/eco_access_final.txt`, and its net is unrouted before the
-  first attempt: in r15, the first run to use the list, the first attempt
-  routed with 0 violations in 34 minutes. Why that pin loses its access point
-  was read in r19 (above), and another pin may do the same after a different
-  repair.
+- The insertion match of `clk` and `aclk` at the port registers is -30.4 ps
+  (base) and -30.9 ps (final) at SS against its target of 30 ps (r24): the
+  `aclk` tree's insertion came out about 30 ps longer than `clk`'s at SS in
+  both new layouts (release 1.0: -14.6 and -22.9 ps). It is the project's own
+  target; sign-off's port skew passes (17.0 and 34.4 ps). The cause has not
+  been read; balancing the two trees is the next work.
+- The base's setup margin is +0.07 ps at SS after the threshold swaps (r24).
+  The post-route ECO's sizing and buffering still trade against the redrawn
+  wires; the swap stage is what closed the base.
+- `make release` (the release bars) has not run on release 1.1, so the
+  releases table has no 1.1 commit.
+- `.ci/run` changed with this landing (the bench, fault copies and function
+  sign-off of the patched copy); its run on this landing is not yet seen. The
+  previous landing's passed in 2,702 s.
+- The cause of the earlier ECO's DRT-1231 stop on the final revision is not
+  named (r19, r21, `runs/r21-pin-access-census.rst`): a debug route of that ECO
+  was not run. The final revision's post-route ECO still unroutes the net of
+  the pin listed in `flow/eco_access_final.txt` (from release 1.0's layout)
+  before its first attempt, and retries with any pin that DRT-1231 names. In
+  r24 the base's post-route ECO met DRT-1231 on
+  `u_queue_manager.row_entry[0][72]_reg/SE`, and the retry routed.
+- Review finding R36 stays open: the release 1.0 databases were rebuilt (r17)
+  with every post-route ECO figure equal to r15's, but that rebuild was not
+  signed off, and release 1.1, laid out anew, no longer builds them.
+- The earlier ECO's error path (new gates that do not fit among the locked
+  cells, review finding R37) has no fault case.
+- Test `rst_core_axi` sweeps one reset length (8 or 9 `clk` cycles) with idle
+  lanes; the minimum pulse of three `aclk` cycles and shorter pulses are not
+  swept, and the other reset runs check the readies against the reset model's
+  cycles only.
 - From global routing on, the databases of two builds of the same inputs
   differ in their bytes while every logged figure is equal (r11 against r09);
   in r15 against r14 they differ from placement on (detailed placement
-  mirrored one instance more or less, DPL-0020), with every figure of both
-  revisions equal through sign-off.
-- On this machine a release run from an empty build folder (`make signoff`,
-  7 h 13 min in r15, then `make release`, 49 min) does not fit one working
-  period; r15 ran in two parts, continued in the same build folder. The
-  routing, ECO and sign-off stages of the two revisions run one at a time
-  under one lock, for memory (peak 28.1 GB in a detailed route).
+  mirrored one instance more or less, DPL-0020).
 - The final revision's drop is smaller than the plan's 8%: 1.9% more cells
-  after synthesis and 50.9% placement utilization, not about 54%
-  (`doc/plan.rst`, "Final revision").
+  after synthesis and 50.9% placement utilization in release 1.0, not about
+  54% (`doc/plan.rst`, "Final revision").
 - 58 of the 96 `cpl0_hdr` and `cpl1_hdr` output registers lie more than 150 um
   from their pins in r09 (`doc/plan.rst`, "Floorplan", "Regions").
 - The LEF abstract blocks every layer that the block uses except the M7
   tracks kept for the flit buses; the SRAM macros have typical Liberty only,
-  so every timing model times them at the typical corner; the handed-over
-  SDC files give the routed block's clock arrivals as numbers, one file for
-  each mode and corner (`doc/integration.rst`, "Views").
+  so every timing model times them at the typical corner, and every slack on a
+  path through a macro is an estimate; the handed-over SDC files give the
+  routed block's clock arrivals as numbers, one file for each mode and corner,
+  and each Liberty view is written in a session of its own corner
+  (`doc/integration.rst`, "Views").
 
 The block is one flat level with no hardened partition, so flat timing across
 a hierarchy does not apply to it.
 
-| target | specification | base revision (r09, RTL b08bf8e) | final revision | release 1.1 ECO, base; final (r22 database, r23 sign-off) |
+| target | specification | release 1.0, base revision (r09, RTL b08bf8e) | release 1.0, final revision | release 1.1, base; final (r24, new layout) |
 |---|---|---|---|---|
-| core clock | 1.0 GHz | setup +3.1 ps at SS, hold +2.3 ps at FF, both modes, extracted (sign-off), estimates (SRAM macros typical only) | setup +8.1 ps at SS, hold +5.0 ps at FF, both modes, extracted (r15 sign-off), estimates (SRAM macros typical only) | estimates (SRAM macros typical only), setup +2.0 ps at SS, hold +1.5 ps at FF (r23, 260e189); +6.6 and +5.0 (r23, fffe8ca) |
-| throughput | 2 headers a cycle | 2.00 (sign-off bench; uniform traffic and single flow, credit return delay 0 to 3) | 2.00 on the RTL and on the routed netlist, 2,674 of 17,632 descriptors through 3, 6 and 12 ways (r15 sign-off gate simulation, `scripts/netlist_figures.sh`) | 2.00 on the RTL at d = 0 to 4 and unpinned at d = 4, and on the routed netlist at d = 4 (r23 gate simulation, 260e189); 2.00 on the RTL at d = 0 to 4 and unpinned at d = 4, and 2.00 on the routed netlist at d = 4, one flow and unpinned (r23 gate simulation) |
-| latency | at most 13 cycles | 13, counted from the cycle of acceptance (the bench prints 12, counted from the edge that takes the header) | 13 on the RTL and on the routed netlist (r15) | 13 on the RTL at d = 0 to 4 (r23); 13 on the RTL and the routed netlist (r23) |
-| cells | about 50,000 | 62,467 synthesized, 70,902 placed with tree and repair buffers (sign-off); the planned size is corrected to this count (`doc/plan.rst`, "Size") | 63,669 synthesized, 71,809 placed with tree and repair buffers (r15 sign-off) | 62,077 synthesized, 70,922 placed (r23); 63,726 synthesized, 71,827 placed (r23) |
-| starting utilization | 50% | 50.2% after placement (floorplan check); 53.8% routed | 50.9% after placement (f09 floorplan check; synthesis and placement scripts unchanged since); 54.3% routed (r15) | 53.8% routed (r23 own check); 54.3% routed (r23 own check) |
-| SLVT share | at most 35% of cells | 0.9% (647 of 70,494), routed | 0.9% (659 of 71,401), routed (r15) | 0.9% (651 of 70,514), routed (r23); 0.9% (659 of 71,419), routed (r23) |
-| outline | 3:2, shared | 208.98 x 139.32 um die | same outline; die, pins and macros identical to the base's by `scripts/compare_coordinates.sh` (r15) | die, pins and macros identical to release 1.0 of the same revision and to the final ECO's (r23); same for the final (r23) |
-| static IR drop | 2% per rail | 1.24% (8.67 mV) at 104.0 mW (sign-off) | 1.24% (8.68 mV) at 104.0 mW (r15 sign-off) | 1.24% (8.67 mV) at 104.3 mW (r23); 1.24% (8.68 mV) at 104.2 mW (r23) |
-| DRC, LVS | clean | 0 markers, LVS pass (sign-off) | 0 markers, LVS pass (r15 sign-off) | 0 markers, LVS pass (r23); 0 markers, LVS pass (r23) |
-| port-register skew | 30 ps in the plan, 5% of the period at sign-off | 15.6 ps (sign-off) | 22.2 ps at SS, 17.4 ps at TT, 16.8 ps at FF (r15 sign-off) | 15.4 ps (r23); 22.9 ps (r23) |
-| clock-pin slew | 60 ps at TT | 43.6 ps (sign-off) | 46.4 ps (r15 sign-off); f09's miss of 112.2 ps is gone | 43.6 ps (r23); 46.4 ps (r23) |
-| testbench | passes on RTL and netlists | 12 of 12 on the RTL, synthesized and routed netlists (sign-off gate simulation) | 12 of 12 on the RTL, synthesized and routed netlists (r15 sign-off) | 16 of 16 bench items, gate simulation 24 of 24 (r23); 16 of 16 bench items, gate simulation 24 of 24 (r23) |
-| coverage | 90% lines and branches | 99.5% and 99.8% (sign-off) | 99.5% and 99.8% (r15 sign-off) | 99.5% and 99.77% (r23); 99.51% and 99.77% (r23) |
-| mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 20 of 20 (sign-off) | 30 of 30, 20 of 20 (r15 sign-off) | 100% and 100% (r23); 100% and 100% (r23) |
-| Murphi models | no error | 788,800 and 4,652,988 states, no error, each under 4 minutes (`make model`, b08bf8e) | same models | same models, unchanged by the patch (their credit depth is 2 in either release) |
-| no control output unknown after reset | four-state simulation | pass on the RTL and on the synthesized and routed netlists, four age-counter flops resolved by proof (r09) | pass on the RTL and the routed netlist, two age-counter flops resolved by proof (r15) | pass on the patched RTL and the routed netlist, four age-counter flops resolved by proof (r23); pass on the patched RTL and the routed netlist, two age-counter flops resolved by proof (r23) |
-| scan shift | every chain | 16 chains of 655 or 656 flops, 4,100 bits (r09) | 16 chains of 658 flops, 4,096 bits (r15) | 16 chains, 4,100 bits (r23); 16 chains, 4,096 bits (r23) |
-| clk and aclk insertion match | within 30 ps | -14.6 ps at SS and -5.8 ps at FF, extracted (r09) | -22.9 ps at SS, -9.4 ps at FF, extracted (r15) | -14.9 ps at SS, -6.0 ps at FF (r23); -22.5 ps at SS, -9.1 ps at FF (r23) |
+| core clock | 1.0 GHz | setup +3.1 ps at SS, hold +2.3 ps at FF, both modes, extracted (sign-off), estimates (SRAM macros typical only) | setup +8.1 ps at SS, hold +5.0 ps at FF, both modes, extracted (r15 sign-off), estimates (SRAM macros typical only) | estimates (SRAM macros typical only): setup +0.07 ps at SS, hold +5.1 ps at FF; +11.2 and +2.6 (r24 sign-off, both modes, extracted) |
+| throughput | 2 headers a cycle | 2.00 (sign-off bench; uniform traffic and single flow, credit return delay 0 to 3) | 2.00 on the RTL and on the routed netlist, 2,674 of 17,632 descriptors through 3, 6 and 12 ways (r15 sign-off gate simulation, `scripts/netlist_figures.sh`) | 2.00 on the RTL at d = 0 to 4 and unpinned at d = 4, and on the routed netlist at d = 4, one flow and unpinned (r24 gate simulation, both revisions) |
+| latency | at most 13 cycles | 13, counted from the cycle of acceptance (the bench prints 12, counted from the edge that takes the header) | 13 on the RTL and on the routed netlist (r15) | 13 on the RTL and the routed netlist, both revisions (r24; the bench prints 12) |
+| cells | about 50,000 | 62,467 synthesized, 70,902 placed with tree and repair buffers (sign-off); the planned size is corrected to this count (`doc/plan.rst`, "Size") | 63,669 synthesized, 71,809 placed with tree and repair buffers (r15 sign-off) | 63,074 synthesized, 70,550 placed; 62,777 synthesized (r24 sign-off) |
+| starting utilization | 50% | 50.2% after placement (floorplan check); 53.8% routed | 50.9% after placement (f09 floorplan check; synthesis and placement scripts unchanged since); 54.3% routed (r15) | 53.8% routed (r24 own check); 53.9% routed (r24 own check) |
+| SLVT share | at most 35% of cells | 0.9% (647 of 70,494), routed | 0.9% (659 of 71,401), routed (r15) | 1.1% (791 of 70,550), routed (r24); 1.2% (870 of 70,792), routed (r24) |
+| outline | 3:2, shared | 208.98 x 139.32 um die | same outline; die, pins and macros identical to the base's by `scripts/compare_coordinates.sh` (r15) | die, pins and macros identical to release 1.0 (frozen table and `scripts/compare_coordinates.sh`, r24), both revisions |
+| static IR drop | 2% per rail | 1.24% (8.67 mV) at 104.0 mW (sign-off) | 1.24% (8.68 mV) at 104.0 mW (r15 sign-off) | 1.24% (8.68 mV) at 104.2 mW; 1.25% (8.76 mV) at 104.3 mW (r24) |
+| DRC, LVS | clean | 0 markers, LVS pass (sign-off) | 0 markers, LVS pass (r15 sign-off) | 0 markers, LVS pass, both revisions (r24) |
+| port-register skew | 30 ps in the plan, 5% of the period at sign-off | 15.6 ps (sign-off) | 22.2 ps at SS, 17.4 ps at TT, 16.8 ps at FF (r15 sign-off) | 17.0 ps; 34.4 ps, over the plan's 30 ps and within sign-off's 50 ps (r24) |
+| clock-pin slew | 60 ps at TT | 43.6 ps (sign-off) | 46.4 ps (r15 sign-off); f09's miss of 112.2 ps is gone | 35.9 ps; 39.0 ps (r24) |
+| testbench | passes on RTL and netlists | 12 of 12 on the RTL, synthesized and routed netlists (sign-off gate simulation) | 12 of 12 on the RTL, synthesized and routed netlists (r15 sign-off) | 16 of 16 bench items, gate simulation 24 of 24, both revisions (r24) |
+| coverage | 90% lines and branches | 99.5% and 99.8% (sign-off) | 99.5% and 99.8% (r15 sign-off) | 100% and 100%, both revisions (r24) |
+| mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 20 of 20 (sign-off) | 30 of 30, 20 of 20 (r15 sign-off) | 100% and 100%, both revisions (r24) |
+| Murphi models | no error | 788,800 and 4,652,988 states, no error, each under 4 minutes (`make model`, b08bf8e) | same models | same models, unchanged by the patches (their credit depth is 2 in either release) |
+| no control output unknown after reset | four-state simulation | pass on the RTL and on the synthesized and routed netlists, four age-counter flops resolved by proof (r09) | pass on the RTL and the routed netlist, two age-counter flops resolved by proof (r15) | pass on the patched RTL and the routed netlist, four age-counter flops resolved by proof (r24); pass, six age-counter flops resolved by proof (r24) |
+| scan shift | every chain | 16 chains of 655 or 656 flops, 4,100 bits (r09) | 16 chains of 658 flops, 4,096 bits (r15) | 16 chains, 4,099 bits (r24); 16 chains, 4,111 bits (r24) |
+| clk and aclk insertion match | within 30 ps | -14.6 ps at SS and -5.8 ps at FF, extracted (r09) | -22.9 ps at SS, -9.4 ps at FF, extracted (r15) | -30.4 ps at SS, over by 0.4 ps (pending), -15.4 ps at FF; -30.9 ps at SS, over by 0.9 ps (pending), -16.3 ps at FF (r24) |
 
 The figures of the base column come from run r09 and its sign-off at commit
 320adef; r11 (d3b0b67) passed them again with the release bars, r14 (e6b0ca6)
@@ -250,7 +268,7 @@ commits before and after the drop as it landed (r16,
 `runs/r16-base-unchanged.rst`). The check fails on a netlist with two gates
 exchanged and on one with an inverter upsized (`make base-unchanged-fault`).
 
-`signoff/pending` is empty: neither revision has an open sign-off item.
+`signoff/pending` holds one row of the project's own: the `clk` and `aclk` insertion match of release 1.1 (r24). Sign-off itself has no open item in either revision.
 
 ## Releases
 

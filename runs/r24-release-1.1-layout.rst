@@ -162,7 +162,9 @@ Not run or not checked
   sign-off run under the lock. The final's loop ran to its end. ``make
   signoff`` therefore exited 1, for the base's stopped loop and the insertion
   match of both revisions.
-- ``make release`` (the release bars) was not run.
+- ``signoff run --release`` ran on both revisions afterwards, the two side by
+  side (the commands of ``make release``), and ended ``SIGNOFF PASS``, 30
+  passed each, with the recorded figures equal.
 - Why the ``aclk`` tree came out about 30 ps longer than the ``clk`` tree at
   SS in both layouts (release 1.0: 14.6 and 22.9 ps) was not read.
 - The base's setup of +0.067 ps rests on the threshold swaps, timed on the

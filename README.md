@@ -185,8 +185,10 @@ Open items and known weaknesses:
 - The base's setup margin is +0.07 ps at SS after the threshold swaps (r24).
   The post-route ECO's sizing and buffering still trade against the redrawn
   wires; the swap stage is what closed the base.
-- `make release` (the release bars) has not run on release 1.1, so the
-  releases table has no 1.1 commit.
+- `signoff run --release` ran on both revisions of r24 (the commands of `make
+  release`, the two side by side) and ended `SIGNOFF PASS pbr_decoder-1.1-base:
+  30 passed` and `SIGNOFF PASS pbr_decoder-1.1-final: 30 passed`. Release 1.1
+  is not named in the releases table while the insertion match misses.
 - `.ci/run` changed with this landing (the bench, fault copies and function
   sign-off of the patched copy); its run on this landing is not yet seen. The
   previous landing's passed in 2,702 s.
@@ -275,7 +277,7 @@ exchanged and on one with an inverter upsized (`make base-unchanged-fault`).
 | version | commit | signed off by | date of that run |
 |---|---|---|---|---|
 | 1.0 | 571c2f0 | r15: `make signoff SIGNOFF_ARGS=--record` at fa75612 from an empty build folder, then `make release`; `SIGNOFF PASS` on both revisions (`runs/r15-release-run.rst`) | 2026-12-21 to 2026-12-22 |
-| 1.1 | not yet released | | |
+| 1.1 | not yet released: the release bars pass, one own script misses | r24 at d3cd1f7: `make signoff SIGNOFF_ARGS=--record` from an empty build folder, then `signoff run --release` on each revision, `SIGNOFF PASS` with 30 passed on both; the `clk` and `aclk` insertion match misses by 0.4 and 0.9 ps (`signoff/pending`) | 2026-12-23 to 2026-12-24 |
 
 ## Using it
 

@@ -73,10 +73,11 @@ $(BUILD)/1_synth.sdc: constraints/func.sdc
 	cp $< $@
 
 # ECO COPY
-# Release 1.1 changes the released sources only through eco/credit20.patch, which
-# make eco-src applies to a copy in build/eco/src. The copy is made again when the patch
-# or a released source changes, whichever revision is asked for, and a patch that does
-# not apply exactly leaves no copy behind.
+# Release 1.1 changes the released sources only through two patches, eco/credit20.patch
+# (the credit depth) and eco/axi_reset.patch (the AXI4-Lite port's reset), which make
+# eco-src applies in that order to a copy in build/eco/src. The copy is made again when a
+# patch or a released source changes, whichever revision is asked for, and a patch that
+# does not apply exactly leaves no copy behind.
 ECO_PATCH ?= eco/credit20.patch eco/axi_reset.patch
 ECO_SRC_DIRS := rtl tb model models tests
 ECO_SRC_INPUTS = $(ECO_PATCH) $(shell find $(ECO_SRC_DIRS) -type f | LC_ALL=C sort)

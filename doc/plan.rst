@@ -524,8 +524,11 @@ Skew
   by 33 ps between the corners, with LVT by 32 ps, and with SLVT BUFx24 by
   21 ps. The chain is therefore built of SLVT BUFx24 in the hold step, which
   has both corners loaded, and is as long as keeps the worse corner closest to
-  balance. The routed ``clk`` tree read 8 to 10 ps later against ``aclk`` than
-  the placement estimate at both corners, and the chain allows 10 ps for it.
+  balance, on the port registers as the ``port-clocks`` check finds them. The
+  check reads the extraction of the routed block, where the ``clk`` tree's long
+  wires come out faster than on the placement estimate and ``aclk``'s chain and
+  short tree do not: ``clk - aclk`` moved by -8 to -12 ps at the slow corner and
+  by -5 to -8 ps at the fast one, and the chain allows -10 and -7 ps for it.
 - A leaf is a tree buffer or a clock gate that drives clock pins. Leaves that
   come out more than 18 ps before the mean plus 5 ps get a BUFx4 ahead of them
   (30 to 37 ps each at the slow corner). Leaves that come out late cannot be
@@ -537,6 +540,15 @@ Skew
   gates' own delay, so the free leaves come out late and about 70% of the
   registers, behind gates, set the mean. The target therefore lies only 5 ps
   above it (25 ps when the builder's late branches were the gated ones).
+- After the leaf trim, a port register more than 15 ps from its clock's mean
+  moves alone onto the equivalent leaf (a free leaf of its clock, or a copy of
+  its own clock gate) that arrives closest to the mean, first within 25 um and
+  then, for those still outside, within 50 um, at most two registers to a leaf
+  in a round. A move after which the register, with its new wire, lies no
+  closer to the mean goes back, and that register stays. A port register
+  still more than 18 ps early then gets a BUFx4 of its own ahead of its clock
+  pin (30 to 37 ps at the slow corner), kept only where the register then lies
+  closer to the mean.
 
 Leaf slew
 ---------

@@ -111,17 +111,41 @@ proc report_clocks {title corner} {
     }
 }
 
-# Difference of the mean clk and aclk arrival at the port registers, at the slow and the
-# fast corner
-proc port_clock_gaps {} {
-    set ports [port_registers]
+# Registers behind the ports as the project's port-clocks check finds them: through the
+# logic in the timing graph, with the clock, reset, test and supply ports left out.
+proc check_port_registers {} {
+    set skipped {^(clk|aclk|rst_n|aresetn|scan_en|test_mode|scan_in\[[0-9]+\]|scan_out\[[0-9]+\])$}
+    set block [ord::get_db_block]
+    set registers [dict create]
+    foreach port [get_ports *] {
+        set name [get_full_name $port]
+        if {[regexp $skipped $name] || [[$block findBTerm $name] getSigType] in {POWER GROUND}} continue
+        if {[get_property $port direction] eq "input"} {
+            set pins [get_fanout -from $port -endpoints_only -flat]
+        } else {
+            set pins [get_fanin -to $port -startpoints_only -flat]
+        }
+        foreach pin $pins {
+            if {[$pin is_top_level_port]} continue
+            set inst [$pin instance]
+            if {[regexp {^(DFF|SDF|ASYNC_DFF)} [get_property $inst ref_name]]} {
+                dict set registers [get_full_name $inst] 1
+            }
+        }
+    }
+    return $registers
+}
+
+# Difference of the mean clk and aclk arrival at the given port registers (names as the
+# timing graph gives them), at the slow and the fast corner
+proc port_clock_gaps {ports} {
     set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
     set gaps {}
     foreach corner {slow fast} {
         foreach clock {clk aclk} {
             set times {}
             dict for {pin corners} [dict get $latencies $clock] {
-                if {[dict exists $ports [[[sta::sta_to_db_pin $pin] getInst] getName]]} {
+                if {[dict exists $ports [get_full_name [$pin instance]]]} {
                     lappend times [sta::time_sta_ui [dict get $corners $corner]]
                 }
             }
@@ -588,58 +612,160 @@ switch $step {
         # own clock gate (same enable and test enable). Each load added slows its new leaf,
         # and 40 registers moved onto one gate at once left them 38 ps off (final revision),
         # so a leaf takes at most two a round and the arrivals are read again each round.
+        # At the west edge of the final revision the completion registers sat in a region
+        # whose leaves all came out 32 to 37 ps late, the moved-up port leaves among them,
+        # and they read up to 31 ps late at sign-off. The registers still outside the band
+        # after the rounds within port_reach therefore get rounds within twice that reach,
+        # where leaves near the mean lie about 40 um away; the wire that such a move adds
+        # is read on the estimate of the next round.
         set port_band 15.0
-        set port_reach [expr {25 * [$block getDbUnitsPerMicron]}]
         set port_moves 0
-        for {set round 0} {$round < 4} {incr round} {
-            set mean(clk) [mean_clock_arrival clk slow]
-            set mean(aclk) [mean_clock_arrival aclk slow]
-            set leaves [leaf_latencies slow]
-            set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
-            set taken [dict create]
-            set round_moves 0
-            foreach clock {clk aclk} {
-                dict for {pin corners} [dict get $latencies $clock] {
-                    set clock_pin [sta::sta_to_db_pin $pin]
-                    set register [$clock_pin getInst]
-                    if {![dict exists $port_regs [$register getName]]} continue
-                    set deviation [expr {[sta::time_sta_ui [dict get $corners slow]] - $mean($clock)}]
-                    if {abs($deviation) <= $port_band} continue
-                    set leaf [[[$clock_pin getNet] getFirstOutput] getInst]
-                    set gated [string match ICG* [[$leaf getMaster] getName]]
-                    if {$gated} {
-                        set enables [list [[$leaf findITerm ENA] getNet] [[$leaf findITerm SE] getNet]]
-                    }
-                    lassign [$register getLocation] x y
-                    set best ""
-                    set best_deviation $deviation
-                    dict for {other item} $leaves {
-                        lassign $item other_clock latency
-                        if {$other eq $leaf || $other_clock ne $clock} continue
-                        if {[dict exists $taken $other] && [dict get $taken $other] >= 2} continue
-                        if {[string match ICG* [[$other getMaster] getName]] != $gated} continue
-                        if {$gated && [list [[$other findITerm ENA] getNet] [[$other findITerm SE] getNet]] ne $enables} continue
-                        lassign [$other getLocation] other_x other_y
-                        if {abs($other_x - $x) + abs($other_y - $y) > $port_reach} continue
-                        if {abs($latency - $mean($clock)) < abs($best_deviation)} {
-                            set best $other
-                            set best_deviation [expr {$latency - $mean($clock)}]
+        set port_stuck [dict create]
+        foreach reach_um {25 50} {
+            set port_reach [expr {$reach_um * [$block getDbUnitsPerMicron]}]
+            for {set round 0} {$round < 4} {incr round} {
+                set mean(clk) [mean_clock_arrival clk slow]
+                set mean(aclk) [mean_clock_arrival aclk slow]
+                set leaves [leaf_latencies slow]
+                set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+                set taken [dict create]
+                set round_moves 0
+                set round_list {}
+                foreach clock {clk aclk} {
+                    dict for {pin corners} [dict get $latencies $clock] {
+                        set clock_pin [sta::sta_to_db_pin $pin]
+                        set register [$clock_pin getInst]
+                        if {![dict exists $port_regs [$register getName]] || [dict exists $port_stuck [$register getName]]} continue
+                        set deviation [expr {[sta::time_sta_ui [dict get $corners slow]] - $mean($clock)}]
+                        if {abs($deviation) <= $port_band} continue
+                        set leaf [[[$clock_pin getNet] getFirstOutput] getInst]
+                        set gated [string match ICG* [[$leaf getMaster] getName]]
+                        if {$gated} {
+                            set enables [list [[$leaf findITerm ENA] getNet] [[$leaf findITerm SE] getNet]]
+                        }
+                        lassign [$register getLocation] x y
+                        set best ""
+                        set best_deviation $deviation
+                        dict for {other item} $leaves {
+                            lassign $item other_clock latency
+                            if {$other eq $leaf || $other_clock ne $clock} continue
+                            if {[dict exists $taken $other] && [dict get $taken $other] >= 2} continue
+                            if {[string match ICG* [[$other getMaster] getName]] != $gated} continue
+                            if {$gated && [list [[$other findITerm ENA] getNet] [[$other findITerm SE] getNet]] ne $enables} continue
+                            lassign [$other getLocation] other_x other_y
+                            if {abs($other_x - $x) + abs($other_y - $y) > $port_reach} continue
+                            if {abs($latency - $mean($clock)) < abs($best_deviation)} {
+                                set best $other
+                                set best_deviation [expr {$latency - $mean($clock)}]
+                            }
+                        }
+                        if {$best ne "" && abs($best_deviation) < abs($deviation) - 5.0} {
+                            lappend round_list [list $clock_pin [$clock_pin getNet] $deviation $clock]
+                            $clock_pin connect [[clock_output $best] getNet]
+                            dict incr taken $best
+                            incr round_moves
+                            puts [format "cts: port register %s %+.1f ps moves from %s to %s (%+.1f ps)" \
+                                [$register getName] $deviation [$leaf getName] [$best getName] $best_deviation]
                         }
                     }
-                    if {$best ne "" && abs($best_deviation) < abs($deviation) - 5.0} {
-                        $clock_pin connect [[clock_output $best] getNet]
-                        dict incr taken $best
-                        incr round_moves
-                        puts [format "cts: port register %s %+.1f ps moves from %s to %s (%+.1f ps)" \
-                            [$register getName] $deviation [$leaf getName] [$best getName] $best_deviation]
+                }
+                estimate_parasitics -placement
+
+                # A move whose new wire leaves the register no closer to the mean goes back,
+                # and that register is left where it is.
+                set arrivals [dict create]
+                set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+                foreach clock {clk aclk} {
+                    dict for {pin corners} [dict get $latencies $clock] {
+                        dict set arrivals [[sta::sta_to_db_pin $pin] getInst] [sta::time_sta_ui [dict get $corners slow]]
                     }
                 }
+                set undone 0
+                foreach item $round_list {
+                    lassign $item clock_pin old_net deviation clock
+                    set after [expr {[dict get $arrivals [$clock_pin getInst]] - $mean($clock)}]
+                    if {abs($after) >= abs($deviation)} {
+                        $clock_pin connect $old_net
+                        dict set port_stuck [[$clock_pin getInst] getName] 1
+                        incr undone
+                        puts [format "cts: port register %s back on its leaf (%+.1f ps after the move)" \
+                            [[$clock_pin getInst] getName] $after]
+                    }
+                }
+                if {$undone} {
+                    estimate_parasitics -placement
+                }
+                set round_moves [expr {$round_moves - $undone}]
+                incr port_moves $round_moves
+                puts "cts: port register round $round within $reach_um um moved $round_moves, $undone moves undone"
+                if {$round_moves + $undone == 0} break
             }
-            estimate_parasitics -placement
-            incr port_moves $round_moves
-            if {$round_moves == 0} break
         }
         report_clocks "cts: port registers moved ($port_moves)" slow
+
+        # EARLY PORT REGISTERS
+        # A port register far from every other leaf of its kind finds none within
+        # port_reach to move to. At the west edge such a register can hang on a trunk
+        # buffer, tens of um away, which then moves up a level as a late port leaf and
+        # leaves the register a whole level early: ing0_ready_reg read 41 ps before the
+        # mean here and 34.4 ps at sign-off, against the plan's 30. A port register still
+        # more than one and a half trim steps early therefore gets a BUFx4 of its own ahead
+        # of its clock pin, placed at the register, which delays it by about 30 to 37 ps at
+        # the slow corner. The buffer stays only where the register then lies closer to
+        # the mean.
+        set mean(clk) [mean_clock_arrival clk slow]
+        set mean(aclk) [mean_clock_arrival aclk slow]
+        set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+        set early_buffers {}
+        foreach clock {clk aclk} {
+            dict for {pin corners} [dict get $latencies $clock] {
+                set clock_pin [sta::sta_to_db_pin $pin]
+                set register [$clock_pin getInst]
+                if {![dict exists $port_regs [$register getName]]} continue
+                set deviation [expr {[sta::time_sta_ui [dict get $corners slow]] - $mean($clock)}]
+                if {$deviation >= -1.5 * $trim_step} continue
+                set index [llength $early_buffers]
+                set leaf_net [$clock_pin getNet]
+                set buffer [odb::dbInst_create $block $trim_master clkbuf_port_$index]
+                set port_net [odb::dbNet_create $block clknet_port_$index]
+                $port_net setSigType CLOCK
+                [$buffer findITerm A] connect $leaf_net
+                $clock_pin connect $port_net
+                [$buffer findITerm Y] connect $port_net
+                $buffer setLocation {*}[$register getLocation]
+                $buffer setPlacementStatus PLACED
+                lappend early_buffers [list $buffer $clock_pin $leaf_net $port_net $clock $deviation]
+            }
+        }
+        detailed_placement
+        estimate_parasitics -placement
+        set arrivals [dict create]
+        set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+        foreach clock {clk aclk} {
+            dict for {pin corners} [dict get $latencies $clock] {
+                dict set arrivals [[sta::sta_to_db_pin $pin] getInst] [sta::time_sta_ui [dict get $corners slow]]
+            }
+        }
+        set kept 0
+        foreach item $early_buffers {
+            lassign $item buffer clock_pin leaf_net port_net clock deviation
+            set register [[$clock_pin getInst] getName]
+            set after [expr {[dict get $arrivals [$clock_pin getInst]] - $mean($clock)}]
+            if {abs($after) < abs($deviation)} {
+                incr kept
+                puts [format "cts: port register %s %+.1f ps gets %s (%+.1f ps)" $register $deviation [$buffer getName] $after]
+            } else {
+                $clock_pin connect $leaf_net
+                odb::dbInst_destroy $buffer
+                odb::dbNet_destroy $port_net
+                puts [format "cts: port register %s %+.1f ps keeps its leaf (%+.1f ps with a buffer)" $register $deviation $after]
+            }
+        }
+        if {$kept < [llength $early_buffers]} {
+            detailed_placement
+        }
+        estimate_parasitics -placement
+        report_clocks "cts: early port registers buffered ($kept)" slow
 
         # PORT BUDGETS
         # The port delays count from the registers' mean clock arrival, which exists only
@@ -666,24 +792,33 @@ switch $step {
         # of its slow-corner insertion at the fast corner, while a chain of RVT or LVT buffers
         # reads 0.55 to 0.6, so the difference of the two moves by about 30 ps between the
         # corners. SLVT buffers scale closest to the tree. The chain's length is the one that
-        # keeps the worse corner closest to balance, and at global route the clk tree came out
-        # about balance_drift later against aclk at both corners than on these estimates.
+        # keeps the worse corner closest to balance, on the registers that the port-clocks
+        # check reads and as that check reads them on the extraction of the routed block.
+        # There the clk tree's long wires come out faster than on these estimates, and aclk's
+        # chain and short tree do not: clk - aclk moved by -11.9 and -8.4 ps at the slow corner
+        # and by -8.2 and -5.1 ps at the fast one (base and final of r24), which
+        # balance_drift allows for. An allowance of +10 ps at both corners, read at global
+        # route, left the chain one buffer too long in both revisions of r24 (-30.4 and
+        # -30.9 ps at sign-off against the check's 30).
         set chain_master BUFx24_ASAP7_75t_SL
-        set balance_drift 10.0
+        set balance_drift {-10.0 -7.0}
         set block [ord::get_db_block]
         set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
         set port [$block findBTerm aclk]
         set pin_x [[[lindex [$port getBPins] 0] getBBox] xCenter]
         set location [list [expr {double($pin_x) / $dbu}] [expr {double([[$block getCoreArea] yMax]) / $dbu - 2.0}]]
-        set gaps [port_clock_gaps]
+        set check_ports [check_port_registers]
+        set gaps [port_clock_gaps $check_ports]
+        puts [format "cts: %d port registers, clk - aclk at them %+.1f ps slow, %+.1f ps fast without a chain" \
+            [dict size $check_ports] {*}$gaps]
         set added 0
         while {$added < 40} {
             insert_buffer -net [[$port getNet] getName] -buffer_cell $chain_master -location $location \
                 -buffer_name "aclk_balance_$added" -net_name "aclk_balance_net_$added"
             estimate_parasitics -placement
-            set next [port_clock_gaps]
-            if {[tcl::mathfunc::max {*}[lmap gap $next {expr {abs($gap + $balance_drift)}}]] \
-                >= [tcl::mathfunc::max {*}[lmap gap $gaps {expr {abs($gap + $balance_drift)}}]]} {
+            set next [port_clock_gaps $check_ports]
+            if {[tcl::mathfunc::max {*}[lmap gap $next drift $balance_drift {expr {abs($gap + $drift)}}]] \
+                >= [tcl::mathfunc::max {*}[lmap gap $gaps drift $balance_drift {expr {abs($gap + $drift)}}]]} {
                 # The last buffer made it worse, so it goes again. It is the port net's only load.
                 set buffer [[lindex [[$port getNet] getITerms] 0] getInst]
                 set input_net [[$buffer findITerm A] getNet]
@@ -700,8 +835,8 @@ switch $step {
             set gaps $next
             incr added
         }
-        puts [format "cts: %d buffers ahead of the aclk tree, clk - aclk at the port registers %+.1f ps slow, %+.1f ps fast" \
-            $added {*}$gaps]
+        puts [format "cts: %d buffers ahead of the aclk tree, clk - aclk at the port registers %+.1f ps slow, %+.1f ps fast, expected on the extraction %+.1f and %+.1f" \
+            $added {*}$gaps {*}[lmap gap $gaps drift $balance_drift {expr {$gap + $drift}}]]
         detailed_placement
         estimate_parasitics -placement
         read_sdc $build/1_synth.sdc

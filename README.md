@@ -97,7 +97,7 @@ r14 was killed for want of memory beside the final's sign-off), the project's
 own scripts run after `signoff run` outside the lock, and `make release` runs
 the revisions one after the other.
 
-**Release 1.1: signed off on both revisions (r24), not yet released.** Release 1.1 changes the released RTL by two
+**Release 1.1: not signed off, not released.** Release 1.1 changes the released RTL by two
 patches, which `make eco-src` applies in order to a copy in the build folder
 (`doc/plan.rst`, "Release 1.1"). `eco/credit20.patch` raises `CREDIT_INIT`
 from 16 to 20 in both revisions, so that one port and class takes two
@@ -176,12 +176,14 @@ that ECO.
 
 Open items and known weaknesses:
 
-- The insertion match of `clk` and `aclk` at the port registers is -30.4 ps
-  (base) and -30.9 ps (final) at SS against its target of 30 ps (r24): the
-  `aclk` tree's insertion came out about 30 ps longer than `clk`'s at SS in
-  both new layouts (release 1.0: -14.6 and -22.9 ps). It is the project's own
-  target; sign-off's port skew passes (17.0 and 34.4 ps). The cause has not
-  been read; balancing the two trees is the next work.
+- Release 1.1 is not signed off: in r24 the project's own insertion match of
+  `clk` and `aclk` at the port registers read -30.4 ps (base) and -30.9 ps
+  (final) at SS against its target of 30 ps, and it stands in
+  `signoff/pending`. In the final revision a port register, `ing0_ready_reg`,
+  also lay 34.4 ps before the `clk` mean at SS, over the plan's 30 ps (sign-off
+  allows 50). The clock-tree stage now balances the `aclk` chain for the
+  extraction and buffers or moves such port registers (`doc/plan.rst`,
+  "Skew"); a `make signoff` of both revisions on that flow has not run yet.
 - The base's setup margin is +0.07 ps at SS after the threshold swaps (r24).
   The post-route ECO's sizing and buffering still trade against the redrawn
   wires; the swap stage is what closed the base.

@@ -78,6 +78,12 @@ $(BUILD)/5_route.odb: $(BUILD)/5_route.key
 # SRAM input after the first round). While the extracted reports after a round still
 # show a miss, another round starts from that round's routed and extracted block, up
 # to ECO_ROUNDS in all; what is left after the last is sign-off's to report.
+# The repair runs with both corners in one session, whose view can differ from the
+# one-corner reports by a few ps: in r25 the final revision's reports read -1.1 ps of
+# hold at the fast corner (scan_in[0] to a chain head) where the repair's view read
+# +1.5 ps, and it passed the block on unchanged for two more rounds. The reports
+# before each round therefore tell the repair (ECO_MISS=1) that a miss stands, and it
+# then repairs to its margins even where its own view shows none.
 ECO = $(OPENROAD) -no_init -exit flow/eco.tcl
 ECO_ROUNDS ?= 3
 ECO_ACCESS := $(wildcard flow/eco_access_$(REV).txt)
@@ -92,9 +98,12 @@ $(BUILD)/5_eco.odb: $(BUILD)/5_eco.key
 	STEP=report ODB=$(BUILD)/5_route.odb CORNER=fast $(ECO) > $(BUILD)/5_eco_before_fast.log 2>&1
 	rm -f $(BUILD)/5_eco_round*
 	source=$(BUILD)/5_route.odb; \
+	reports="$(BUILD)/5_eco_before_slow.log $(BUILD)/5_eco_before_fast.log"; \
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \
 	    suffix=$$( [ $$round -eq 1 ] || echo _round$$round ); \
-	    STEP=repair ODB=$$source $(ECO) > $(BUILD)/5_eco_repair$$suffix.log 2>&1 || exit 1; \
+	    miss=0; scripts/eco_clean.sh $$reports || miss=$$?; \
+	    if [ $$miss -gt 1 ]; then exit 1; fi; \
+	    ECO_MISS=$$miss STEP=repair ODB=$$source $(ECO) > $(BUILD)/5_eco_repair$$suffix.log 2>&1 || exit 1; \
 	    rm -f $(BUILD)/5_eco_access.txt; \
 	    if [ $$round -eq 1 ] && [ -n "$(ECO_ACCESS)" ]; then grep -v '^#' $(ECO_ACCESS) > $(BUILD)/5_eco_access.txt; fi; \
 	    for attempt in 1 2 3 4; do \
@@ -107,7 +116,8 @@ $(BUILD)/5_eco.odb: $(BUILD)/5_eco.key
 	    STEP=extract ODB=$(BUILD)/5_eco.odb $(ECO) > $(BUILD)/5_eco_extract$$suffix.log 2>&1 || exit 1; \
 	    STEP=report ODB=$(BUILD)/5_eco.odb CORNER=slow $(ECO) > $(BUILD)/5_eco_after_slow$$suffix.log 2>&1 || exit 1; \
 	    STEP=report ODB=$(BUILD)/5_eco.odb CORNER=fast $(ECO) > $(BUILD)/5_eco_after_fast$$suffix.log 2>&1 || exit 1; \
-	    clean=0; scripts/eco_clean.sh $(BUILD)/5_eco_after_slow$$suffix.log $(BUILD)/5_eco_after_fast$$suffix.log || clean=$$?; \
+	    reports="$(BUILD)/5_eco_after_slow$$suffix.log $(BUILD)/5_eco_after_fast$$suffix.log"; \
+	    clean=0; scripts/eco_clean.sh $$reports || clean=$$?; \
 	    if [ $$clean -eq 0 ]; then break; elif [ $$clean -ne 1 ]; then exit 1; fi; \
 	    cp $(BUILD)/5_eco.odb $(BUILD)/5_eco_round$$round.odb; \
 	    cp $(BUILD)/5_eco.spef $(BUILD)/5_eco_round$$round.spef; \

@@ -99,7 +99,14 @@ switch $step {
         set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
         set slew_count [sta::max_slew_violation_count]
         set capacitance_count [sta::max_capacitance_violation_count]
-        if {$setup_worst >= 0 && $hold_worst >= 0 && $slew_count == 0 && $capacitance_count == 0} {
+        # The one-corner reports, which sign-off's sessions match, can show a miss that this
+        # view does not (ECO_MISS=1 from the make rule); the repair then runs to its margins.
+        set reported_miss [expr {[info exists ::env(ECO_MISS)] && $::env(ECO_MISS) eq "1"}]
+        set view_clean [expr {$setup_worst >= 0 && $hold_worst >= 0 && $slew_count == 0 && $capacitance_count == 0}]
+        if {$view_clean && $reported_miss} {
+            puts "eco: the one-corner reports show a miss that this view does not, so the repair runs to its margins"
+        }
+        if {$view_clean && !$reported_miss} {
             puts "eco: no miss in the extracted view, nothing to repair"
             set handle [open $build/5_eco_nets.txt w]
             close $handle

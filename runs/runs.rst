@@ -336,3 +336,18 @@ standard cells without taps, fill or macros.
      - base 70,550 placed (63,074 synthesized), final 62,777 synthesized
      - base 9,780.7, final 9,807.5
      - r24-release-1.1-layout.rst
+   * - r25
+     - released RTL with ``eco/credit20.patch`` and ``eco/axi_reset.patch``,
+       6728080 (final's continuation at 1c601e5)
+     - release 1.1, both revisions, clock tree balanced for the extraction:
+       base ``SIGNOFF PASS`` (29 passed) and every own script, insertion
+       match -6.9 ps SS; final stopped at the post-route ECO (hold -1.1 ps
+       FF)
+     - base +6.7 (SS), extracted
+     - 0
+     - base +4.6 (FF); final -1.1 after its ECO
+     - 0 at global route
+     - 0 (base)
+     - base 70,959 placed (63,074 synthesized)
+     - base 9,779.6
+     - r25-clock-balance.rst

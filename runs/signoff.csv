@@ -13,19 +13,19 @@ pbr_decoder-1.1-base,bench_latency_cycles_d2,12
 pbr_decoder-1.1-base,bench_latency_cycles_d3,12
 pbr_decoder-1.1-base,bench_latency_cycles_d4,12
 pbr_decoder-1.1-base,bench_latency_cycles_d4_unpinned,12
-pbr_decoder-1.1-base,cell_area_um2,9780.75
+pbr_decoder-1.1-base,cell_area_um2,9779.58
 pbr_decoder-1.1-base,core_area_um2,28367.4
 pbr_decoder-1.1-base,die_area_um2,29115.1
 pbr_decoder-1.1-base,excepted_endpoints,8
 pbr_decoder-1.1-base,exceptions,5
-pbr_decoder-1.1-base,hold_slack_ns,0.005085
+pbr_decoder-1.1-base,hold_slack_ns,0.004618
 pbr_decoder-1.1-base,max_delays_ns,1
 pbr_decoder-1.1-base,period_ns,1
-pbr_decoder-1.1-base,power_mw,104.176
-pbr_decoder-1.1-base,setup_slack_ns,6.7e-05
+pbr_decoder-1.1-base,power_mw,104.169
+pbr_decoder-1.1-base,setup_slack_ns,0.00669
 pbr_decoder-1.1-base,synth_cells,63074
 pbr_decoder-1.1-base,timed_endpoints,45895
-pbr_decoder-1.1-base,wire_length_um,516849
+pbr_decoder-1.1-base,wire_length_um,516831
 pbr_decoder-1.1-final,bench_headers_per_cycle,2
 pbr_decoder-1.1-final,bench_headers_per_cycle_d0,2
 pbr_decoder-1.1-final,bench_headers_per_cycle_d1,2

@@ -9,7 +9,7 @@ traffic on one link, rewrites the header to port-based form and presents it to
 the switch core. It is built as one flat ASAP7 block at 1.0 GHz with 14 SRAM
 macros, in a base revision and a final revision that share one outline.
 
-![routed base revision of release 1.1, run r24](runs/r24_base_route.png)
+![routed base revision of release 1.1, run r25](runs/r25_base_route.png)
 
 ## Status
 
@@ -118,35 +118,30 @@ wires are the new layout's own, so the frozen table keeps no placement or
 clock tree, and the cell and net figures of the earlier ECO have no bound
 here.
 
-Run r24 is that build: one `make signoff SIGNOFF_ARGS=--record` in a clean
-clone with an empty build folder, started at 44caf24 and brought to d3cd1f7
-before any stage that the later commits change had run
-(`runs/r24-release-1.1-layout.rst`; figures in `runs/signoff.csv`):
+The latest build is run r25: one `make signoff SIGNOFF_ARGS=--record` in a
+clean clone with an empty build folder at 6728080, nothing pulled while it ran
+(`runs/r25-clock-balance.rst`; figures in `runs/signoff.csv`). It exited 1, so
+release 1.1 is not signed off:
 
-- **Base: `SIGNOFF PASS pbr_decoder-1.1-base: 29 passed`.** Setup +0.07 ps at
-  SS and hold +5.1 ps at FF, both modes, extracted; 63,074 cells synthesized,
-  70,550 placed. The post-route ECO's three rounds each lost on the routed
-  block the setup that their estimates had promised, and the last ended at
-  -44.4 ps after a slew buffer on a 109-load net. Threshold swaps on the routed
-  block, timed on its extraction (`flow/eco_vt.tcl`, 56 swaps), brought it to
-  +0.1 ps; the margin is thin.
-- **Final: `SIGNOFF PASS pbr_decoder-1.1-final: 29 passed`.** Setup +11.2 ps
-  at SS and hold +2.6 ps at FF; 62,777 cells synthesized. Its ECO found no
-  miss, and the threshold-swap stage made no swap.
-- In both, the frozen table passes with 0 changes to pins, pin order,
-  outline and M8, V8 and M9 against release 1.0, equivalence with the synthesis
-  of the patched copy passes, and the gate simulation of the synthesized and
-  routed netlists passes 24 of 24 runs, `rst_core_axi` among them.
-- The project's own scripts pass on both revisions but one: scan shift, the
-  four-state reset simulation of the patched RTL and of the routed netlists
-  (four age-counter flops of the base and six of the final resolved by proof),
-  reset paths, the floorplan and scan check, coordinates, the workload figures
-  of the routed netlist at d = 4, and die, 951 pin shapes and 14 macros
-  identical to release 1.0's floorplan and between the revisions. The `clk`
-  and `aclk` insertion match misses its 30 ps at SS in both revisions, by 0.4
-  and 0.9 ps (-30.4 and -30.9 ps; -15.4 and -16.3 ps at FF), and stands in
-  `signoff/pending`.
-  
+- **Base: `SIGNOFF PASS pbr_decoder-1.1-base: 29 passed`, and every own
+  script passes.** Setup +6.7 ps at SS and hold +4.6 ps at FF, both modes,
+  extracted; 63,074 cells synthesized, 70,959 placed. The `clk` and `aclk`
+  insertion match at the port registers is -6.9 ps at SS and +0.5 ps at FF;
+  port skew 20.3 ps at SS. The frozen table passes with 0 changes to pins, pin
+  order, outline and M8, V8 and M9 against release 1.0, equivalence with the
+  synthesis of the patched copy passes, and the gate simulation passes 24 of
+  24 runs, `rst_core_axi` among them. The own scripts: scan shift, the
+  four-state reset simulation of the patched RTL and the routed netlist (four
+  age-counter flops resolved by proof), reset paths, the floorplan and scan
+  check, coordinates, the workload figures of the routed netlist at d = 4, die,
+  pins and macros identical to release 1.0's floorplan, and the insertion
+  match.
+- **Final: not signed off.** Its routed block read `clk - aclk` -12.0 ps at SS
+  and -3.8 ps at FF on its extraction, but its post-route ECO left hold -1.1 ps
+  at FF (`scan_in[0]` to a chain head) after redrawing one net, which the
+  repair's two-corner view read as +1.5 ps, and the threshold-swap stage's hold
+  check stopped the revision. The ECO's make rule now hands the one-corner
+  verdict to the repair (1c601e5); that commit has no clean run yet.
 
 - The bench of the patched copy passes 12 of 12 runs in both revisions
   (`make test-eco`). Its workload measures 2.00 headers a cycle at credit
@@ -176,24 +171,22 @@ that ECO.
 
 Open items and known weaknesses:
 
-- Release 1.1 is not signed off: in r24 the project's own insertion match of
-  `clk` and `aclk` at the port registers read -30.4 ps (base) and -30.9 ps
-  (final) at SS against its target of 30 ps, and it stands in
-  `signoff/pending`. In the final revision a port register, `ing0_ready_reg`,
-  also lay 34.4 ps before the `clk` mean at SS, over the plan's 30 ps (sign-off
-  allows 50). The clock-tree stage now balances the `aclk` chain for the
-  extraction and buffers or moves such port registers (`doc/plan.rst`,
-  "Skew"); a `make signoff` of both revisions on that flow has not run yet.
-- The base's setup margin is +0.07 ps at SS after the threshold swaps (r24).
-  The post-route ECO's sizing and buffering still trade against the redrawn
-  wires; the swap stage is what closed the base.
-- `signoff run --release` ran on both revisions of r24 (the commands of `make
-  release`, the two side by side) and ended `SIGNOFF PASS pbr_decoder-1.1-base:
-  30 passed` and `SIGNOFF PASS pbr_decoder-1.1-final: 30 passed`. Release 1.1
-  is not named in the releases table while the insertion match misses.
-- `.ci/run` changed with this landing (the bench, fault copies and function
-  sign-off of the patched copy); its run on this landing is not yet seen. The
-  previous landing's passed in 2,702 s.
+- Release 1.1 is not signed off: no single run has yet given `SIGNOFF PASS`
+  on both revisions with every own script passing. In r25 the base did; the
+  final stopped at its post-route ECO (above). The insertion match stands in
+  `signoff/pending` until one run shows it on both revisions. Its cause in r24
+  (-30.4 and -30.9 ps at SS against 30 ps): the `aclk` chain was sized with an
+  allowance for the routed `clk` tree of the wrong sign, and is now balanced for
+  the extraction on the registers that the check reads (`doc/plan.rst`,
+  "Skew"). In r24's final revision `ing0_ready_reg` also lay 34.4 ps before the
+  `clk` mean at SS, over the plan's 30 ps; the clock-tree stage now moves or
+  buffers such port registers, and on the estimate of r25 they lie within
+  14.5 ps (base) and 13.8 ps (final). The final's sign-off figure is not yet
+  measured.
+- Next: one `make signoff` of both revisions from a clean checkout at 1c601e5
+  or later, then `make release`.
+- CI passed on the previous landing (efab953) in 1,623 s; its run on this
+  landing is not yet seen.
 - The cause of the earlier ECO's DRT-1231 stop on the final revision is not
   named (r19, r21, `runs/r21-pin-access-census.rst`): a debug route of that ECO
   was not run. The final revision's post-route ECO still unroutes the net of
@@ -230,26 +223,26 @@ Open items and known weaknesses:
 The block is one flat level with no hardened partition, so flat timing across
 a hierarchy does not apply to it.
 
-| target | specification | release 1.0, base revision (r09, RTL b08bf8e) | release 1.0, final revision | release 1.1, base; final (r24, new layout) |
+| target | specification | release 1.0, base revision (r09, RTL b08bf8e) | release 1.0, final revision | release 1.1, base (r25 sign-off; the final revision stopped in r25 and has no figure on the current flow) |
 |---|---|---|---|---|
-| core clock | 1.0 GHz | setup +3.1 ps at SS, hold +2.3 ps at FF, both modes, extracted (sign-off), estimates (SRAM macros typical only) | setup +8.1 ps at SS, hold +5.0 ps at FF, both modes, extracted (r15 sign-off), estimates (SRAM macros typical only) | estimates (SRAM macros typical only): setup +0.07 ps at SS, hold +5.1 ps at FF; +11.2 and +2.6 (r24 sign-off, both modes, extracted) |
+| core clock | 1.0 GHz | setup +3.1 ps at SS, hold +2.3 ps at FF, both modes, extracted (sign-off), estimates (SRAM macros typical only) | setup +8.1 ps at SS, hold +5.0 ps at FF, both modes, extracted (r15 sign-off), estimates (SRAM macros typical only) | setup +6.7 ps at SS, hold +4.6 ps at FF, both modes, extracted; estimates (SRAM macros typical only) |
 | throughput | 2 headers a cycle | 2.00 (sign-off bench; uniform traffic and single flow, credit return delay 0 to 3) | 2.00 on the RTL and on the routed netlist, 2,674 of 17,632 descriptors through 3, 6 and 12 ways (r15 sign-off gate simulation, `scripts/netlist_figures.sh`) | 2.00 on the RTL at d = 0 to 4 and unpinned at d = 4, and on the routed netlist at d = 4, one flow and unpinned (r24 gate simulation, both revisions) |
 | latency | at most 13 cycles | 13, counted from the cycle of acceptance (the bench prints 12, counted from the edge that takes the header) | 13 on the RTL and on the routed netlist (r15) | 13 on the RTL and the routed netlist, both revisions (r24; the bench prints 12) |
-| cells | about 50,000 | 62,467 synthesized, 70,902 placed with tree and repair buffers (sign-off); the planned size is corrected to this count (`doc/plan.rst`, "Size") | 63,669 synthesized, 71,809 placed with tree and repair buffers (r15 sign-off) | 63,074 synthesized, 70,550 placed; 62,777 synthesized (r24 sign-off) |
-| starting utilization | 50% | 50.2% after placement (floorplan check); 53.8% routed | 50.9% after placement (f09 floorplan check; synthesis and placement scripts unchanged since); 54.3% routed (r15) | 53.8% routed (r24 own check); 53.9% routed (r24 own check) |
-| SLVT share | at most 35% of cells | 0.9% (647 of 70,494), routed | 0.9% (659 of 71,401), routed (r15) | 1.1% (791 of 70,550), routed (r24); 1.2% (870 of 70,792), routed (r24) |
-| outline | 3:2, shared | 208.98 x 139.32 um die | same outline; die, pins and macros identical to the base's by `scripts/compare_coordinates.sh` (r15) | die, pins and macros identical to release 1.0 (frozen table and `scripts/compare_coordinates.sh`, r24), both revisions |
-| static IR drop | 2% per rail | 1.24% (8.67 mV) at 104.0 mW (sign-off) | 1.24% (8.68 mV) at 104.0 mW (r15 sign-off) | 1.24% (8.68 mV) at 104.2 mW; 1.25% (8.76 mV) at 104.3 mW (r24) |
-| DRC, LVS | clean | 0 markers, LVS pass (sign-off) | 0 markers, LVS pass (r15 sign-off) | 0 markers, LVS pass, both revisions (r24) |
-| port-register skew | 30 ps in the plan, 5% of the period at sign-off | 15.6 ps (sign-off) | 22.2 ps at SS, 17.4 ps at TT, 16.8 ps at FF (r15 sign-off) | 17.0 ps; 34.4 ps, over the plan's 30 ps and within sign-off's 50 ps (r24) |
-| clock-pin slew | 60 ps at TT | 43.6 ps (sign-off) | 46.4 ps (r15 sign-off); f09's miss of 112.2 ps is gone | 35.9 ps; 39.0 ps (r24) |
-| testbench | passes on RTL and netlists | 12 of 12 on the RTL, synthesized and routed netlists (sign-off gate simulation) | 12 of 12 on the RTL, synthesized and routed netlists (r15 sign-off) | 16 of 16 bench items, gate simulation 24 of 24, both revisions (r24) |
-| coverage | 90% lines and branches | 99.5% and 99.8% (sign-off) | 99.5% and 99.8% (r15 sign-off) | 100% and 100%, both revisions (r24) |
-| mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 20 of 20 (sign-off) | 30 of 30, 20 of 20 (r15 sign-off) | 100% and 100%, both revisions (r24) |
+| cells | about 50,000 | 62,467 synthesized, 70,902 placed with tree and repair buffers (sign-off); the planned size is corrected to this count (`doc/plan.rst`, "Size") | 63,669 synthesized, 71,809 placed with tree and repair buffers (r15 sign-off) | 63,074 synthesized, 70,959 placed |
+| starting utilization | 50% | 50.2% after placement (floorplan check); 53.8% routed | 50.9% after placement (f09 floorplan check; synthesis and placement scripts unchanged since); 54.3% routed (r15) | 53.8% routed (own check) |
+| SLVT share | at most 35% of cells | 0.9% (647 of 70,494), routed | 0.9% (659 of 71,401), routed (r15) | 1.0% (681 of 70,551), routed |
+| outline | 3:2, shared | 208.98 x 139.32 um die | same outline; die, pins and macros identical to the base's by `scripts/compare_coordinates.sh` (r15) | die, pins and macros identical to release 1.0 (frozen table and `scripts/compare_coordinates.sh`) |
+| static IR drop | 2% per rail | 1.24% (8.67 mV) at 104.0 mW (sign-off) | 1.24% (8.68 mV) at 104.0 mW (r15 sign-off) | 1.24% (8.68 mV) at 104.2 mW |
+| DRC, LVS | clean | 0 markers, LVS pass (sign-off) | 0 markers, LVS pass (r15 sign-off) | 0 markers, LVS pass |
+| port-register skew | 30 ps in the plan, 5% of the period at sign-off | 15.6 ps (sign-off) | 22.2 ps at SS, 17.4 ps at TT, 16.8 ps at FF (r15 sign-off) | 20.3 ps at SS |
+| clock-pin slew | 60 ps at TT | 43.6 ps (sign-off) | 46.4 ps (r15 sign-off); f09's miss of 112.2 ps is gone | 35.7 ps |
+| testbench | passes on RTL and netlists | 12 of 12 on the RTL, synthesized and routed netlists (sign-off gate simulation) | 12 of 12 on the RTL, synthesized and routed netlists (r15 sign-off) | 16 of 16 bench items, gate simulation 24 of 24 |
+| coverage | 90% lines and branches | 99.5% and 99.8% (sign-off) | 99.5% and 99.8% (r15 sign-off) | 100% and 100% |
+| mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 20 of 20 (sign-off) | 30 of 30, 20 of 20 (r15 sign-off) | 100% and 100% |
 | Murphi models | no error | 788,800 and 4,652,988 states, no error, each under 4 minutes (`make model`, b08bf8e) | same models | same models, unchanged by the patches (their credit depth is 2 in either release) |
-| no control output unknown after reset | four-state simulation | pass on the RTL and on the synthesized and routed netlists, four age-counter flops resolved by proof (r09) | pass on the RTL and the routed netlist, two age-counter flops resolved by proof (r15) | pass on the patched RTL and the routed netlist, four age-counter flops resolved by proof (r24); pass, six age-counter flops resolved by proof (r24) |
-| scan shift | every chain | 16 chains of 655 or 656 flops, 4,100 bits (r09) | 16 chains of 658 flops, 4,096 bits (r15) | 16 chains, 4,099 bits (r24); 16 chains, 4,111 bits (r24) |
-| clk and aclk insertion match | within 30 ps | -14.6 ps at SS and -5.8 ps at FF, extracted (r09) | -22.9 ps at SS, -9.4 ps at FF, extracted (r15) | -30.4 ps at SS, over by 0.4 ps (pending), -15.4 ps at FF; -30.9 ps at SS, over by 0.9 ps (pending), -16.3 ps at FF (r24) |
+| no control output unknown after reset | four-state simulation | pass on the RTL and on the synthesized and routed netlists, four age-counter flops resolved by proof (r09) | pass on the RTL and the routed netlist, two age-counter flops resolved by proof (r15) | pass on the patched RTL and the routed netlist, four age-counter flops resolved by proof |
+| scan shift | every chain | 16 chains of 655 or 656 flops, 4,100 bits (r09) | 16 chains of 658 flops, 4,096 bits (r15) | 16 chains, 4,099 bits |
+| clk and aclk insertion match | within 30 ps | -14.6 ps at SS and -5.8 ps at FF, extracted (r09) | -22.9 ps at SS, -9.4 ps at FF, extracted (r15) | -6.9 ps at SS, +0.5 ps at FF, extracted (r24: -30.4 and -30.9 ps at SS, base and final) |
 
 The figures of the base column come from run r09 and its sign-off at commit
 320adef; r11 (d3b0b67) passed them again with the release bars, r14 (e6b0ca6)
@@ -272,14 +265,14 @@ commits before and after the drop as it landed (r16,
 `runs/r16-base-unchanged.rst`). The check fails on a netlist with two gates
 exchanged and on one with an inverter upsized (`make base-unchanged-fault`).
 
-`signoff/pending` holds one row of the project's own: the `clk` and `aclk` insertion match of release 1.1 (r24). Sign-off itself has no open item in either revision.
+`signoff/pending` holds one row of the project's own: the `clk` and `aclk` insertion match of release 1.1, which r25 shows on the base only. The final revision of release 1.1 has no sign-off on the current flow (r25 stopped it at the post-route ECO).
 
 ## Releases
 
 | version | commit | signed off by | date of that run |
 |---|---|---|---|---|
 | 1.0 | 571c2f0 | r15: `make signoff SIGNOFF_ARGS=--record` at fa75612 from an empty build folder, then `make release`; `SIGNOFF PASS` on both revisions (`runs/r15-release-run.rst`) | 2026-12-21 to 2026-12-22 |
-| 1.1 | not yet released: the release bars pass, one own script misses | r24 at d3cd1f7: `make signoff SIGNOFF_ARGS=--record` from an empty build folder, then `signoff run --release` on each revision, `SIGNOFF PASS` with 30 passed on both; the `clk` and `aclk` insertion match misses by 0.4 and 0.9 ps (`signoff/pending`) | 2026-12-23 to 2026-12-24 |
+| 1.1 | not released, not signed off | r25 at 6728080 (`make signoff SIGNOFF_ARGS=--record` from an empty build folder): base `SIGNOFF PASS` with every own script passing; the final revision stopped at its post-route ECO | 2026-12-24 |
 
 ## Using it
 

@@ -124,13 +124,23 @@ each round, so that it repairs to its 5 ps hold margin where its own view shows
 no miss. The final revision's remaining stages were then run in the same clone
 after ``git pull`` to 1c601e5 (``make eco eco_vt final views signoff-run
 own-checks REV=final``); that continuation is not the clean run that the
-release needs.
+release needs. Its first round repeated r25's figures exactly (hold -1.1 ps at
+FF after the redrawn net). In round 2 the repair, told of the miss, ran to its
+margins: the slew repair split 4 nets, the hold repair added 30 buffers (its
+view's worst endpoint ended at +1.45 ps, on the same ``SI`` pin, short of its
+5 ps margin, although that path has 46.6 ps of setup at SS), and the one-corner
+reports after the round read hold -0.2 ps at FF and setup +10.7 ps at SS. Round
+3 was still running when this record was written; its result and the stages
+after it are not recorded.
 
 Not run or not checked
 ======================
 
 - Sign-off and the own scripts of the final revision at 6728080.
 - A ``make signoff`` of both revisions from a clean checkout at 1c601e5.
+- Why the repair's two-corner view reads the ``scan_in[0]`` hold 2.6 ps better
+  than the one-corner report, and why its hold repair stops short of its margin
+  there, was not read.
 - ``signoff run --release`` on either revision.
 - ``runs/signoff.csv`` holds r25's rows for the base; the final revision's rows
   there are still r24's.

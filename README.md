@@ -141,7 +141,9 @@ release 1.1 is not signed off:
   at FF (`scan_in[0]` to a chain head) after redrawing one net, which the
   repair's two-corner view read as +1.5 ps, and the threshold-swap stage's hold
   check stopped the revision. The ECO's make rule now hands the one-corner
-  verdict to the repair (1c601e5); that commit has no clean run yet.
+  verdict to the repair (1c601e5); continued by hand at that commit, its
+  second round read hold -0.2 ps at FF, still a miss, and that commit has no
+  clean run.
 
 - The bench of the patched copy passes 12 of 12 runs in both revisions
   (`make test-eco`). Its workload measures 2.00 headers a cycle at credit
@@ -183,8 +185,12 @@ Open items and known weaknesses:
   buffers such port registers, and on the estimate of r25 they lie within
   14.5 ps (base) and 13.8 ps (final). The final's sign-off figure is not yet
   measured.
-- Next: one `make signoff` of both revisions from a clean checkout at 1c601e5
-  or later, then `make release`.
+- The final revision's post-route ECO cannot mend a hold miss that its
+  two-corner view does not show: on `scan_in[0]` to
+  `g_lane[0].u_lane.s1_copies[59]_reg/SI` the view reads 2.6 ps better than
+  the one-corner report, and its hold repair stopped short of its margin there
+  (r25). Next: mend that, then one `make signoff` of both revisions from a
+  clean checkout, then `make release`.
 - CI passed on the previous landing (efab953) in 1,623 s; its run on this
   landing is not yet seen.
 - The cause of the earlier ECO's DRT-1231 stop on the final revision is not

@@ -70,9 +70,10 @@ $(BUILD)/5_route.odb: $(BUILD)/5_route.key
 # the pin is listed and the detail step runs again, at most three times. The pins that
 # the final revision's first round met in r13 and r14 (r11 also stopped once with
 # DRT-1231, on a pin that its record does not name) are listed in
-# flow/eco_access_final.txt and given to the first attempt of the first round, which
-# saves one attempt (44 minutes in r14); a listed pin that is not in the database stops
-# the stage (FLW 53).
+# flow/eco_access_final.txt and given to the first attempt of the first round when that
+# round has nets to route, which saves one attempt (44 minutes in r14); a listed pin that
+# is not in the database stops the stage (FLW 53). A round that changes nothing leaves
+# the routed block as it is.
 # A net that the slew repair splits keeps its old extracted load while hold is repaired,
 # so a path that the split makes faster is not seen (final revision, r11: -27.8 ps at an
 # SRAM input after the first round). While the extracted reports after a round still
@@ -83,7 +84,10 @@ $(BUILD)/5_route.odb: $(BUILD)/5_route.key
 # hold at the fast corner (scan_in[0] to a chain head) where the repair's view read
 # +1.5 ps, and it passed the block on unchanged for two more rounds. The reports
 # before each round therefore tell the repair (ECO_MISS=1) that a miss stands, and it
-# then repairs to its margins even where its own view shows none.
+# then repairs to its margins even where its own view shows none. The fast and slow
+# reports also list every endpoint whose hold lies below the repair's margin
+# (5_eco_hold_CORNER.txt); each must gain that much in the repair's view, and where
+# repair_timing gave less, a delay cell goes before its pin.
 ECO = $(OPENROAD) -no_init -exit flow/eco.tcl
 ECO_ROUNDS ?= 3
 ECO_ACCESS := $(wildcard flow/eco_access_$(REV).txt)

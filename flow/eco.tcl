@@ -13,6 +13,9 @@ set hold_margin 5
 set sram_hold_margin 15
 set setup_margin 0
 set slew_margin 10
+# Setup that a delay cell placed after the repair must leave at its endpoint, for the
+# difference between the new nets' estimates and their routes.
+set setup_guard 10
 
 set fillers {}
 foreach flavour {R L SL} {
@@ -50,6 +53,34 @@ proc net_state {} {
     return $state
 }
 
+# An SRAM's input pin keeps the larger hold margin.
+proc is_sram_pin {pin} {
+    global macros
+    set cell [get_cells -quiet -of_objects $pin]
+    return [expr {[llength $cell] == 1 && [get_property $cell ref_name] in $macros}]
+}
+
+# Slack of an endpoint in the session's view, over its corners, in ps (properties come in
+# the session's units).
+proc hold_slack {name} {
+    return [get_property [get_pins $name] slack_min]
+}
+
+proc setup_slack {name} {
+    return [get_property [get_pins $name] slack_max]
+}
+
+# Signal nets with more than one pin and no wires
+proc unrouted_count {block} {
+    set unrouted 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            incr unrouted
+        }
+    }
+    return $unrouted
+}
+
 switch $step {
     extract {
         # EXTRACTION
@@ -77,6 +108,21 @@ switch $step {
         report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $timing_report
         report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 1 >> $timing_report
         report_check_types -max_slew -max_capacitance -violators -digits 3 >> $timing_report
+
+        # HOLD ENDPOINTS BELOW THE MARGIN
+        # Every endpoint whose hold slack in this one-corner view lies below the repair's
+        # margin, with that slack, for the repair that may follow (5_eco_hold_CORNER.txt).
+        set handle [open $build/5_eco_hold_$corner.txt w]
+        foreach path [find_timing_paths -path_delay min -slack_max $sram_hold_margin \
+                          -group_path_count 100000 -endpoint_path_count 1] {
+            set pin [get_property $path endpoint]
+            set slack [get_property $path slack]
+            set margin [expr {[is_sram_pin $pin] ? $sram_hold_margin : $hold_margin}]
+            if {$slack < $margin} {
+                puts $handle [format "%s %.2f" [get_full_name $pin] $slack]
+            }
+        }
+        close $handle
     }
 
     repair {
@@ -129,6 +175,35 @@ switch $step {
         set_clock_uncertainty -hold [expr {$clock_hold_uncertainty + $sram_hold_margin - $hold_margin}] $sram_clock_pins
         puts "eco: [llength $sram_clock_pins] SRAM clock pins hold [expr {$sram_hold_margin - $hold_margin}] ps more"
 
+        # HOLD THAT THE REPORTS LIST
+        # The one-corner reports before this round list each endpoint whose hold lies
+        # below its margin. This view can read such an endpoint differently: the input
+        # delays count from the register that at_mean_arrival finds nearest the clock's
+        # mean at every loaded corner, which with two corners is not the one that the fast
+        # corner alone picks (r25, final revision: scan_in[0] to a chain head read -1.1 ps
+        # in the fast report and +1.5 ps here). So each listed endpoint must gain here at
+        # least its margin less its reported slack, and its slack in this view is kept.
+        set hold_needs [dict create]
+        foreach corner {slow fast} {
+            set file $build/5_eco_hold_$corner.txt
+            if {![file exists $file]} {
+                utl::error FLW 55 "no list $file of hold endpoints from the report before this round"
+            }
+            set handle [open $file]
+            while {[gets $handle line] >= 0} {
+                if {![regexp {^(\S+) (-?[0-9.]+)$} $line -> name slack]} {
+                    utl::error FLW 56 "line '$line' of $file not understood"
+                }
+                set margin [expr {[is_sram_pin [get_pins $name]] ? $sram_hold_margin : $hold_margin}]
+                set need [expr {$margin - $slack}]
+                if {![dict exists $hold_needs $name] || $need > [lindex [dict get $hold_needs $name] 0]} {
+                    dict set hold_needs $name [list $need [hold_slack $name]]
+                }
+            }
+            close $handle
+        }
+        puts "eco: [dict size $hold_needs] endpoints below their hold margin in the reports"
+
         remove_fillers
         set cells_before [cell_state]
         set nets_before [net_state]
@@ -165,6 +240,72 @@ switch $step {
         repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal
         unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_*}]
         repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+
+        # DELAY CELLS WHERE THE REPAIR LEFT HOLD
+        # repair_timing can stop short of its margin (RSZ-0064), and it judges an endpoint
+        # by this view alone. A listed endpoint that has not gained what it needs gets a
+        # delay cell before its pin (insert_buffer -load_pins), the smallest that gives the
+        # gain, or else the largest that leaves setup_guard at the endpoint, and then
+        # another, at most three a pin. One that would break the guard even with the
+        # smallest cell gets none and stays for the reports after the round to show.
+        set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
+        set db [ord::get_db]
+        set block [ord::get_db_block]
+        set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+        set delay_count 0
+        dict for {name entry} $hold_needs {
+            lassign $entry need before
+            for {set count 0} {$count < 3} {incr count} {
+                set gain [expr {[hold_slack $name] - $before}]
+                if {$gain >= $need} break
+                set iterm [sta::sta_to_db_pin [get_pins $name]]
+                set box [$iterm getBBox]
+                set location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]]
+                insert_buffer -load_pins [get_pins $name] -buffer_cell [lindex $delay_cells 0] -location $location \
+                    -buffer_name eco_hold_$delay_count -net_name eco_hold_net_$delay_count
+                set buffer ""
+                foreach driver [[$iterm getNet] getITerms] {
+                    if {[$driver isOutputSignal]} {
+                        set buffer [$driver getInst]
+                    }
+                }
+                if {$buffer eq "" || [[$buffer getMaster] getName] ne [lindex $delay_cells 0]} {
+                    utl::error FLW 57 "delay cell before $name not found after insert_buffer"
+                }
+                set input_net [[$buffer findITerm A] getNet]
+                set output_net [[$buffer findITerm Y] getNet]
+                foreach net [list $input_net $output_net] {
+                    est::estimate_parasitic_net [get_nets [$net getName]]
+                }
+                sta::delays_invalid
+                set chosen ""
+                foreach cell $delay_cells {
+                    $buffer swapMaster [$db findMaster $cell]
+                    if {[setup_slack $name] < $setup_margin + $setup_guard} break
+                    set chosen $cell
+                    if {[hold_slack $name] - $before >= $need} break
+                }
+                if {$chosen eq ""} {
+                    # Not even the smallest cell fits: the buffer goes again.
+                    odb::dbInst_destroy $buffer
+                    foreach load [$output_net getITerms] {
+                        $load disconnect
+                        $load connect $input_net
+                    }
+                    odb::dbNet_destroy $output_net
+                    est::estimate_parasitic_net [get_nets [$input_net getName]]
+                    sta::delays_invalid
+                    puts [format "eco: no delay cell fits before %s, setup would fall below %.1f ps" $name \
+                        [expr {$setup_margin + $setup_guard}]]
+                    break
+                }
+                $buffer swapMaster [$db findMaster $chosen]
+                incr delay_count
+                puts [format "eco: %s before %s, hold %+.1f ps in this view (needs %+.1f over %+.1f), setup %+.1f ps" \
+                    $chosen $name [hold_slack $name] $need $before [setup_slack $name]]
+            }
+        }
+        puts "eco: $delay_count delay cells placed after the hold repair"
 
         # LEGALIZATION
         # Every cell that the repair left alone is locked, so that only new and resized
@@ -248,11 +389,23 @@ switch $step {
         read_db $build/5_eco_repair.odb
         set_routing_layers -signal $signal_layers -clock $clock_layers
 
+        # A round that changed nothing goes on as it is, with its fill, which a repair that
+        # ran and found nothing to change has taken out.
+        set block [ord::get_db_block]
+        set unrouted [unrouted_count $block]
+        puts "eco: $unrouted nets to route from the repair"
+        if {$unrouted == 0} {
+            filler_placement $fillers
+            global_connect
+            check_placement
+            write_db $build/5_eco.odb
+            exit
+        }
+
         # PINS WITHOUT ACCESS
         # The router can stop at a pin of an unchanged net that it tore up and then found
         # no access point for (DRT-1231). The stage then runs again with that net's wires
         # removed as well, and such pins are listed in 5_eco_access.txt.
-        set block [ord::get_db_block]
         if {[file exists $build/5_eco_access.txt]} {
             set handle [open $build/5_eco_access.txt]
             foreach pin [split [string trim [read $handle]] \n] {
@@ -268,19 +421,7 @@ switch $step {
             }
             close $handle
         }
-
-        set unrouted 0
-        foreach net [$block getNets] {
-            if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-                incr unrouted
-            }
-        }
-        puts "eco: $unrouted nets to route"
-        if {$unrouted == 0} {
-            # Nothing was repaired, and the routed block with its fill goes on unchanged.
-            write_db $build/5_eco.odb
-            exit
-        }
+        puts "eco: [unrouted_count $block] nets to route"
 
         # DETAILED ROUTE
         # The router keeps the wires that are still in the database and draws the nets

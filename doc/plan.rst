@@ -1180,6 +1180,16 @@ slack is exact. A resized cell's nets are drawn again, and on the base the
 setup that the ECO's estimates promised was lost after each detailed route
 (run r24). The swaps keep hold at the fast corner met.
 
+The post-route ECO repairs with both corners loaded, so that a hold buffer at
+the fast corner keeps setup at the slow one. Its view can read hold on a path
+from an input port a few ps better than the fast corner alone, because the
+input delays count from the register nearest the clock's mean over all loaded
+corners, not the fast corner's own. The ECO's one-corner reports therefore
+list every endpoint below the repair's hold margin; each must gain its
+shortfall in the repair's view, and where the hold repair gave less, a delay
+cell goes before the pin, as long as setup at the endpoint keeps 10 ps. A
+round that changes nothing leaves the routed block as it is.
+
 The credit depth alone was first made as an ECO on the signed-off release 1.0
 databases, which changed the reset term of the 66 register bits in place and
 signed off on both revisions. The new layout does not need it. Its script,

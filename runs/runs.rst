@@ -351,3 +351,17 @@ standard cells without taps, fill or macros.
      - base 70,959 placed (63,074 synthesized)
      - base 9,779.6
      - r25-clock-balance.rst
+   * - r26
+     - released RTL with ``eco/credit20.patch`` and ``eco/axi_reset.patch``,
+       2fa3ef0 on r25's routed final block (by hand, not a clean run)
+     - final revision: the post-route ECO leaves a block with no miss as it
+       is; ``SIGNOFF PASS pbr_decoder-1.1-final`` (30 passed) and every own
+       script, insertion match -12.0 ps SS, -3.8 ps FF
+     - final +12.7 (SS), extracted
+     - 0
+     - final +1.8 (FF)
+     - 0 at global route
+     - 0
+     - final 71,218 placed (62,777 synthesized)
+     - final 9,807.9
+     - r26-eco-hold-view.rst

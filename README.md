@@ -137,13 +137,20 @@ release 1.1 is not signed off:
   pins and macros identical to release 1.0's floorplan, and the insertion
   match.
 - **Final: not signed off.** Its routed block read `clk - aclk` -12.0 ps at SS
-  and -3.8 ps at FF on its extraction, but its post-route ECO left hold -1.1 ps
-  at FF (`scan_in[0]` to a chain head) after redrawing one net, which the
-  repair's two-corner view read as +1.5 ps, and the threshold-swap stage's hold
-  check stopped the revision. The ECO's make rule now hands the one-corner
-  verdict to the repair (1c601e5); continued by hand at that commit, its
-  second round read hold -0.2 ps at FF, still a miss, and that commit has no
-  clean run.
+  and -3.8 ps at FF on its extraction. Its post-route ECO then left hold
+  -1.1 ps at FF (`scan_in[0]` to a chain head), after drawing again the net of
+  an access pin listed for release 1.0, and the threshold-swap stage's hold
+  check stopped the revision. Commit 2fa3ef0 mends the ECO: a round with
+  nothing to repair leaves the routed block as it is, and each endpoint that
+  the one-corner reports list below the hold margin must gain its shortfall
+  in the repair's view, with a delay cell where the hold repair gives less
+  (`doc/plan.rst`, "Layout"). Run r26 tried that ECO by hand on r25's routed
+  final block, which is not a clean run. It ended `SIGNOFF PASS
+  pbr_decoder-1.1-final: 30 passed` and every own script passed, with setup
+  +12.7 ps at SS, hold +1.8 ps at FF and insertion match -12.0 ps at SS and
+  -3.8 ps at FF (`runs/r26-eco-hold-view.rst`). Run r27, one `make signoff
+  SIGNOFF_ARGS=--record` of both revisions from a clean clone of 2fa3ef0, has
+  not ended at this commit.
 
 - The bench of the patched copy passes 12 of 12 runs in both revisions
   (`make test-eco`). Its workload measures 2.00 headers a cycle at credit
@@ -176,22 +183,26 @@ Open items and known weaknesses:
 - Release 1.1 is not signed off: no single run has yet given `SIGNOFF PASS`
   on both revisions with every own script passing. In r25 the base did; the
   final stopped at its post-route ECO (above). The insertion match stands in
-  `signoff/pending` until one run shows it on both revisions. Its cause in r24
+  `signoff/pending` until one run shows it on both revisions (the final's
+  figure passes in r26, which is not a clean run). Its cause in r24
   (-30.4 and -30.9 ps at SS against 30 ps): the `aclk` chain was sized with an
   allowance for the routed `clk` tree of the wrong sign, and is now balanced for
   the extraction on the registers that the check reads (`doc/plan.rst`,
   "Skew"). In r24's final revision `ing0_ready_reg` also lay 34.4 ps before the
   `clk` mean at SS, over the plan's 30 ps; the clock-tree stage now moves or
   buffers such port registers, and on the estimate of r25 they lie within
-  14.5 ps (base) and 13.8 ps (final). The final's sign-off figure is not yet
-  measured.
-- The final revision's post-route ECO cannot mend a hold miss that its
-  two-corner view does not show: on `scan_in[0]` to
-  `g_lane[0].u_lane.s1_copies[59]_reg/SI` the view reads 2.6 ps better than
-  the one-corner report, and its hold repair stopped short of its margin there
-  (r25). Next: mend that, then one `make signoff` of both revisions from a
-  clean checkout, then `make release`.
-- CI passed on the previous landing (efab953) in 1,623 s; its run on this
+  14.5 ps (base) and 13.8 ps (final). At sign-off in r26 the final's lie
+  -20.5 to +29.9 ps from the `clk` mean at SS, inside the plan's 30 ps by
+  0.1 ps.
+- The post-route ECO's repair loads both corners, and its view of a hold path
+  from an input port can read a few ps better than the fast corner alone,
+  because `at_mean_arrival` picks its reference register over all loaded
+  corners. The repair now meets the one-corner reports' shortfall, placing a
+  delay cell where its hold repair stops short. The delay-cell step was tried
+  by hand on r25's database (one HB1xp67 took `s1_copies[59]/SI` from +1.5 to
+  +12.8 ps in the repair's view, with setup +21.7 ps), but that database was
+  not routed or signed off (r26).
+- CI passed on the previous landing (a0f3cfa) in 1,267 s; its run on this
   landing is not yet seen.
 - The cause of the earlier ECO's DRT-1231 stop on the final revision is not
   named (r19, r21, `runs/r21-pin-access-census.rst`): a debug route of that ECO

@@ -365,3 +365,17 @@ standard cells without taps, fill or macros.
      - final 71,218 placed (62,777 synthesized)
      - final 9,807.9
      - r26-eco-hold-view.rst
+   * - r27
+     - released RTL with ``eco/credit20.patch`` and ``eco/axi_reset.patch``,
+       2fa3ef0
+     - release 1.1, both revisions, one clean ``make signoff
+       SIGNOFF_ARGS=--record``: ``SIGNOFF PASS`` (29 passed each) and every
+       own script, insertion match -6.9 and -12.0 ps SS, +0.5 and -3.8 ps FF
+     - base +6.7, final +12.7 (SS), extracted
+     - 0
+     - base +4.6, final +1.8 (FF)
+     - 0 at global route
+     - 0
+     - base 70,959, final 71,218 placed (63,074 and 62,777 synthesized)
+     - base 9,779.6, final 9,807.9
+     - r27-release-1.1-signoff.rst

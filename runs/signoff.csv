@@ -40,19 +40,19 @@ pbr_decoder-1.1-final,bench_latency_cycles_d2,12
 pbr_decoder-1.1-final,bench_latency_cycles_d3,12
 pbr_decoder-1.1-final,bench_latency_cycles_d4,12
 pbr_decoder-1.1-final,bench_latency_cycles_d4_unpinned,12
-pbr_decoder-1.1-final,cell_area_um2,9807.46
+pbr_decoder-1.1-final,cell_area_um2,9807.92
 pbr_decoder-1.1-final,core_area_um2,28367.4
 pbr_decoder-1.1-final,die_area_um2,29115.1
 pbr_decoder-1.1-final,excepted_endpoints,8
 pbr_decoder-1.1-final,exceptions,5
-pbr_decoder-1.1-final,hold_slack_ns,0.002612
+pbr_decoder-1.1-final,hold_slack_ns,0.001802
 pbr_decoder-1.1-final,max_delays_ns,1
 pbr_decoder-1.1-final,period_ns,1
-pbr_decoder-1.1-final,power_mw,104.319
-pbr_decoder-1.1-final,setup_slack_ns,0.011244
+pbr_decoder-1.1-final,power_mw,104.332
+pbr_decoder-1.1-final,setup_slack_ns,0.012734
 pbr_decoder-1.1-final,synth_cells,62777
 pbr_decoder-1.1-final,timed_endpoints,45989
-pbr_decoder-1.1-final,wire_length_um,520028
+pbr_decoder-1.1-final,wire_length_um,520305
 pbr_decoder-base,bench_headers_per_cycle,2
 pbr_decoder-base,bench_latency_cycles,12
 pbr_decoder-base,cell_area_um2,9784.58

@@ -9,7 +9,7 @@ traffic on one link, rewrites the header to port-based form and presents it to
 the switch core. It is built as one flat ASAP7 block at 1.0 GHz with 14 SRAM
 macros, in a base revision and a final revision that share one outline.
 
-![routed base revision of release 1.1, run r25](runs/r25_base_route.png)
+![routed final revision of release 1.1, run r27](runs/r27_final_route.png)
 
 ## Status
 
@@ -97,7 +97,7 @@ r14 was killed for want of memory beside the final's sign-off), the project's
 own scripts run after `signoff run` outside the lock, and `make release` runs
 the revisions one after the other.
 
-**Release 1.1: not signed off, not released.** Release 1.1 changes the released RTL by two
+**Release 1.1: signed off on both revisions (r27), `make release` not yet ended.** Release 1.1 changes the released RTL by two
 patches, which `make eco-src` applies in order to a copy in the build folder
 (`doc/plan.rst`, "Release 1.1"). `eco/credit20.patch` raises `CREDIT_INIT`
 from 16 to 20 in both revisions, so that one port and class takes two
@@ -118,10 +118,10 @@ wires are the new layout's own, so the frozen table keeps no placement or
 clock tree, and the cell and net figures of the earlier ECO have no bound
 here.
 
-The latest build is run r25: one `make signoff SIGNOFF_ARGS=--record` in a
-clean clone with an empty build folder at 6728080, nothing pulled while it ran
-(`runs/r25-clock-balance.rst`; figures in `runs/signoff.csv`). It exited 1, so
-release 1.1 is not signed off:
+Release 1.1 is signed off by run r27: one `make signoff SIGNOFF_ARGS=--record`
+of both revisions in a clean clone of 2fa3ef0 with an empty build folder and an
+empty home, nothing pulled while it ran, which exited 0 in 13,445 s
+(`runs/r27-release-1.1-signoff.rst`; figures in `runs/signoff.csv`):
 
 - **Base: `SIGNOFF PASS pbr_decoder-1.1-base: 29 passed`, and every own
   script passes.** Setup +6.7 ps at SS and hold +4.6 ps at FF, both modes,
@@ -136,21 +136,15 @@ release 1.1 is not signed off:
   check, coordinates, the workload figures of the routed netlist at d = 4, die,
   pins and macros identical to release 1.0's floorplan, and the insertion
   match.
-- **Final: not signed off.** Its routed block read `clk - aclk` -12.0 ps at SS
-  and -3.8 ps at FF on its extraction. Its post-route ECO then left hold
-  -1.1 ps at FF (`scan_in[0]` to a chain head), after drawing again the net of
-  an access pin listed for release 1.0, and the threshold-swap stage's hold
-  check stopped the revision. Commit 2fa3ef0 mends the ECO: a round with
-  nothing to repair leaves the routed block as it is, and each endpoint that
-  the one-corner reports list below the hold margin must gain its shortfall
-  in the repair's view, with a delay cell where the hold repair gives less
-  (`doc/plan.rst`, "Layout"). Run r26 tried that ECO by hand on r25's routed
-  final block, which is not a clean run. It ended `SIGNOFF PASS
-  pbr_decoder-1.1-final: 30 passed` and every own script passed, with setup
-  +12.7 ps at SS, hold +1.8 ps at FF and insertion match -12.0 ps at SS and
-  -3.8 ps at FF (`runs/r26-eco-hold-view.rst`). Run r27, one `make signoff
-  SIGNOFF_ARGS=--record` of both revisions from a clean clone of 2fa3ef0, has
-  not ended at this commit.
+- **Final: `SIGNOFF PASS pbr_decoder-1.1-final: 29 passed`, and every own
+  script passes.** Setup +12.7 ps at SS and hold +1.8 ps at FF; 62,777 cells
+  synthesized, 71,218 placed. Insertion match -12.0 ps at SS and -3.8 ps at
+  FF; port skew 35.2 ps at SS; the port registers lie -20.5 to +29.9 ps from
+  the `clk` mean at SS, inside the plan's 30 ps by 0.1 ps. Its post-route ECO
+  found no miss and left the routed block as it was. The same own scripts
+  pass, with six flops resolved by proof in the reset simulation.
+- Die, pins and macros of the two revisions are identical
+  (`make compare-coordinates`).
 
 - The bench of the patched copy passes 12 of 12 runs in both revisions
   (`make test-eco`). Its workload measures 2.00 headers a cycle at credit
@@ -180,30 +174,20 @@ that ECO.
 
 Open items and known weaknesses:
 
-- Release 1.1 is not signed off: no single run has yet given `SIGNOFF PASS`
-  on both revisions with every own script passing. In r25 the base did; the
-  final stopped at its post-route ECO (above). The insertion match stands in
-  `signoff/pending` until one run shows it on both revisions (the final's
-  figure passes in r26, which is not a clean run). Its cause in r24
-  (-30.4 and -30.9 ps at SS against 30 ps): the `aclk` chain was sized with an
-  allowance for the routed `clk` tree of the wrong sign, and is now balanced for
-  the extraction on the registers that the check reads (`doc/plan.rst`,
-  "Skew"). In r24's final revision `ing0_ready_reg` also lay 34.4 ps before the
-  `clk` mean at SS, over the plan's 30 ps; the clock-tree stage now moves or
-  buffers such port registers, and on the estimate of r25 they lie within
-  14.5 ps (base) and 13.8 ps (final). At sign-off in r26 the final's lie
-  -20.5 to +29.9 ps from the `clk` mean at SS, inside the plan's 30 ps by
-  0.1 ps.
+- `make release` of release 1.1 (`signoff run --release` on each revision)
+  was started after r27 in the same clone and had not ended at this commit.
 - The post-route ECO's repair loads both corners, and its view of a hold path
   from an input port can read a few ps better than the fast corner alone,
   because `at_mean_arrival` picks its reference register over all loaded
-  corners. The repair now meets the one-corner reports' shortfall, placing a
-  delay cell where its hold repair stops short. The delay-cell step was tried
-  by hand on r25's database (one HB1xp67 took `s1_copies[59]/SI` from +1.5 to
-  +12.8 ps in the repair's view, with setup +21.7 ps), but that database was
-  not routed or signed off (r26).
-- CI passed on the previous landing (a0f3cfa) in 1,267 s; its run on this
-  landing is not yet seen.
+  corners. The repair now meets the one-corner reports' shortfall, with a
+  delay cell where its hold repair stops short (2fa3ef0). That step placed no
+  cell in r27. It was tried by hand on r25's database, where one HB1xp67 took
+  `s1_copies[59]/SI` from +1.5 to +12.8 ps in the repair's view, with setup
+  +21.7 ps, but that database was not routed or signed off (r26).
+- The final revision's port registers lie within the plan's 30 ps of the
+  `clk` mean with 0.1 ps to spare (r27), and its hold at FF is +1.8 ps.
+- CI passed on a0f3cfa in 1,267 s; its runs on the later landings are not
+  yet seen.
 - The cause of the earlier ECO's DRT-1231 stop on the final revision is not
   named (r19, r21, `runs/r21-pin-access-census.rst`): a debug route of that ECO
   was not run. The final revision's post-route ECO still unroutes the net of
@@ -240,26 +224,26 @@ Open items and known weaknesses:
 The block is one flat level with no hardened partition, so flat timing across
 a hierarchy does not apply to it.
 
-| target | specification | release 1.0, base revision (r09, RTL b08bf8e) | release 1.0, final revision | release 1.1, base (r25 sign-off; the final revision stopped in r25 and has no figure on the current flow) |
+| target | specification | release 1.0, base revision (r09, RTL b08bf8e) | release 1.0, final revision | release 1.1, base; final (r27 sign-off, 2fa3ef0) |
 |---|---|---|---|---|
-| core clock | 1.0 GHz | setup +3.1 ps at SS, hold +2.3 ps at FF, both modes, extracted (sign-off), estimates (SRAM macros typical only) | setup +8.1 ps at SS, hold +5.0 ps at FF, both modes, extracted (r15 sign-off), estimates (SRAM macros typical only) | setup +6.7 ps at SS, hold +4.6 ps at FF, both modes, extracted; estimates (SRAM macros typical only) |
+| core clock | 1.0 GHz | setup +3.1 ps at SS, hold +2.3 ps at FF, both modes, extracted (sign-off), estimates (SRAM macros typical only) | setup +8.1 ps at SS, hold +5.0 ps at FF, both modes, extracted (r15 sign-off), estimates (SRAM macros typical only) | base setup +6.7 ps at SS, hold +4.6 ps at FF; final +12.7 ps and +1.8 ps; both modes, extracted; estimates (SRAM macros typical only) |
 | throughput | 2 headers a cycle | 2.00 (sign-off bench; uniform traffic and single flow, credit return delay 0 to 3) | 2.00 on the RTL and on the routed netlist, 2,674 of 17,632 descriptors through 3, 6 and 12 ways (r15 sign-off gate simulation, `scripts/netlist_figures.sh`) | 2.00 on the RTL at d = 0 to 4 and unpinned at d = 4, and on the routed netlist at d = 4, one flow and unpinned (r24 gate simulation, both revisions) |
 | latency | at most 13 cycles | 13, counted from the cycle of acceptance (the bench prints 12, counted from the edge that takes the header) | 13 on the RTL and on the routed netlist (r15) | 13 on the RTL and the routed netlist, both revisions (r24; the bench prints 12) |
-| cells | about 50,000 | 62,467 synthesized, 70,902 placed with tree and repair buffers (sign-off); the planned size is corrected to this count (`doc/plan.rst`, "Size") | 63,669 synthesized, 71,809 placed with tree and repair buffers (r15 sign-off) | 63,074 synthesized, 70,959 placed |
-| starting utilization | 50% | 50.2% after placement (floorplan check); 53.8% routed | 50.9% after placement (f09 floorplan check; synthesis and placement scripts unchanged since); 54.3% routed (r15) | 53.8% routed (own check) |
-| SLVT share | at most 35% of cells | 0.9% (647 of 70,494), routed | 0.9% (659 of 71,401), routed (r15) | 1.0% (681 of 70,551), routed |
+| cells | about 50,000 | 62,467 synthesized, 70,902 placed with tree and repair buffers (sign-off); the planned size is corrected to this count (`doc/plan.rst`, "Size") | 63,669 synthesized, 71,809 placed with tree and repair buffers (r15 sign-off) | base 63,074 synthesized, 70,959 placed; final 62,777 and 71,218 |
+| starting utilization | 50% | 50.2% after placement (floorplan check); 53.8% routed | 50.9% after placement (f09 floorplan check; synthesis and placement scripts unchanged since); 54.3% routed (r15) | 53.8% and 53.9% routed (own check) |
+| SLVT share | at most 35% of cells | 0.9% (647 of 70,494), routed | 0.9% (659 of 71,401), routed (r15) | 1.0% (681 of 70,551) and 1.3% (890 of 70,810), routed |
 | outline | 3:2, shared | 208.98 x 139.32 um die | same outline; die, pins and macros identical to the base's by `scripts/compare_coordinates.sh` (r15) | die, pins and macros identical to release 1.0 (frozen table and `scripts/compare_coordinates.sh`) |
-| static IR drop | 2% per rail | 1.24% (8.67 mV) at 104.0 mW (sign-off) | 1.24% (8.68 mV) at 104.0 mW (r15 sign-off) | 1.24% (8.68 mV) at 104.2 mW |
-| DRC, LVS | clean | 0 markers, LVS pass (sign-off) | 0 markers, LVS pass (r15 sign-off) | 0 markers, LVS pass |
-| port-register skew | 30 ps in the plan, 5% of the period at sign-off | 15.6 ps (sign-off) | 22.2 ps at SS, 17.4 ps at TT, 16.8 ps at FF (r15 sign-off) | 20.3 ps at SS |
-| clock-pin slew | 60 ps at TT | 43.6 ps (sign-off) | 46.4 ps (r15 sign-off); f09's miss of 112.2 ps is gone | 35.7 ps |
-| testbench | passes on RTL and netlists | 12 of 12 on the RTL, synthesized and routed netlists (sign-off gate simulation) | 12 of 12 on the RTL, synthesized and routed netlists (r15 sign-off) | 16 of 16 bench items, gate simulation 24 of 24 |
+| static IR drop | 2% per rail | 1.24% (8.67 mV) at 104.0 mW (sign-off) | 1.24% (8.68 mV) at 104.0 mW (r15 sign-off) | 1.24% (8.68 mV) at 104.2 mW; 1.25% (8.77 mV) at 104.3 mW |
+| DRC, LVS | clean | 0 markers, LVS pass (sign-off) | 0 markers, LVS pass (r15 sign-off) | 0 markers, LVS pass, both revisions |
+| port-register skew | 30 ps in the plan, 5% of the period at sign-off | 15.6 ps (sign-off) | 22.2 ps at SS, 17.4 ps at TT, 16.8 ps at FF (r15 sign-off) | 20.3 ps and 35.2 ps at SS (sign-off); the final's port registers lie -20.5 to +29.9 ps from the `clk` mean at SS (own check) |
+| clock-pin slew | 60 ps at TT | 43.6 ps (sign-off) | 46.4 ps (r15 sign-off); f09's miss of 112.2 ps is gone | 35.7 ps and 43.0 ps |
+| testbench | passes on RTL and netlists | 12 of 12 on the RTL, synthesized and routed netlists (sign-off gate simulation) | 12 of 12 on the RTL, synthesized and routed netlists (r15 sign-off) | 16 of 16 bench items, gate simulation 24 of 24, both revisions |
 | coverage | 90% lines and branches | 99.5% and 99.8% (sign-off) | 99.5% and 99.8% (r15 sign-off) | 100% and 100% |
 | mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 20 of 20 (sign-off) | 30 of 30, 20 of 20 (r15 sign-off) | 100% and 100% |
 | Murphi models | no error | 788,800 and 4,652,988 states, no error, each under 4 minutes (`make model`, b08bf8e) | same models | same models, unchanged by the patches (their credit depth is 2 in either release) |
-| no control output unknown after reset | four-state simulation | pass on the RTL and on the synthesized and routed netlists, four age-counter flops resolved by proof (r09) | pass on the RTL and the routed netlist, two age-counter flops resolved by proof (r15) | pass on the patched RTL and the routed netlist, four age-counter flops resolved by proof |
-| scan shift | every chain | 16 chains of 655 or 656 flops, 4,100 bits (r09) | 16 chains of 658 flops, 4,096 bits (r15) | 16 chains, 4,099 bits |
-| clk and aclk insertion match | within 30 ps | -14.6 ps at SS and -5.8 ps at FF, extracted (r09) | -22.9 ps at SS, -9.4 ps at FF, extracted (r15) | -6.9 ps at SS, +0.5 ps at FF, extracted (r24: -30.4 and -30.9 ps at SS, base and final) |
+| no control output unknown after reset | four-state simulation | pass on the RTL and on the synthesized and routed netlists, four age-counter flops resolved by proof (r09) | pass on the RTL and the routed netlist, two age-counter flops resolved by proof (r15) | pass on the patched RTL and the routed netlist, four (base) and six (final) age-counter flops resolved by proof |
+| scan shift | every chain | 16 chains of 655 or 656 flops, 4,100 bits (r09) | 16 chains of 658 flops, 4,096 bits (r15) | 16 chains, 4,099 and 4,111 bits |
+| clk and aclk insertion match | within 30 ps | -14.6 ps at SS and -5.8 ps at FF, extracted (r09) | -22.9 ps at SS, -9.4 ps at FF, extracted (r15) | base -6.9 ps at SS, +0.5 ps at FF; final -12.0 ps at SS, -3.8 ps at FF; extracted (r24: -30.4 and -30.9 ps at SS) |
 
 The figures of the base column come from run r09 and its sign-off at commit
 320adef; r11 (d3b0b67) passed them again with the release bars, r14 (e6b0ca6)
@@ -267,7 +251,9 @@ signed off the same figures on the current scripts, and r15 (fa75612, the
 release run of 1.0) signed them off and passed them with the release bars once
 more. The final column comes from run r15 and its sign-off at fa75612, whose
 figures are all equal to r14's (e6b0ca6), except the placement utilization,
-which comes from f09.
+which comes from f09. The release 1.1 column comes from run r27 and its sign-off at
+2fa3ef0, except the throughput and latency figures of r24, which r27's
+sign-off bench and gate simulation passed again.
 `.ci/run` passed all 11 steps on a clean clone of release 1.0 (571c2f0) with an
 empty home in 29 min 17 s, on a machine shared with the synthesis runs of r16
 (both revisions' bench, mutants and coverage, the flow to placement, reset
@@ -282,14 +268,15 @@ commits before and after the drop as it landed (r16,
 `runs/r16-base-unchanged.rst`). The check fails on a netlist with two gates
 exchanged and on one with an inverter upsized (`make base-unchanged-fault`).
 
-`signoff/pending` holds one row of the project's own: the `clk` and `aclk` insertion match of release 1.1, which r25 shows on the base only. The final revision of release 1.1 has no sign-off on the current flow (r25 stopped it at the post-route ECO).
+`signoff/pending` is empty: the `clk` and `aclk` insertion match of release
+1.1, its last row, passes on both revisions in r27.
 
 ## Releases
 
 | version | commit | signed off by | date of that run |
 |---|---|---|---|---|
 | 1.0 | 571c2f0 | r15: `make signoff SIGNOFF_ARGS=--record` at fa75612 from an empty build folder, then `make release`; `SIGNOFF PASS` on both revisions (`runs/r15-release-run.rst`) | 2026-12-21 to 2026-12-22 |
-| 1.1 | not released, not signed off | r25 at 6728080 (`make signoff SIGNOFF_ARGS=--record` from an empty build folder): base `SIGNOFF PASS` with every own script passing; the final revision stopped at its post-route ECO | 2026-12-24 |
+| 1.1 | not yet named: `make release` had not ended at this commit | r27 at 2fa3ef0 (`make signoff SIGNOFF_ARGS=--record` from a clean clone and an empty build folder): `SIGNOFF PASS` on both revisions with every own script passing (`runs/r27-release-1.1-signoff.rst`) | 2026-12-24 |
 
 ## Using it
 

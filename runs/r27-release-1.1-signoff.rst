@@ -118,9 +118,17 @@ databases up to the post-route ECO. The final's equal r26's, the hand run of
 the same reports as r25 in both revisions. The picture of the routed final
 revision is ``runs/r27_final_route.png``.
 
+Release run
+===========
+
+``make release`` then ran ``signoff run --release`` on each revision in the same
+clone and build folder, one after the other, from 18:00 to 18:33 UTC, and exited
+0: ``SIGNOFF PASS pbr_decoder-1.1-base: 30 passed`` and ``SIGNOFF PASS
+pbr_decoder-1.1-final: 30 passed``, each with ``record`` 29 of 29 items passed,
+so every recorded figure equals r27's.
+
 Not run or not checked
 ======================
 
-- ``make release`` (``signoff run --release`` on each revision) was started after this run, in the same clone, and is recorded in the README once it ends.
 - The ECO's delay-cell step placed no cell in either revision, so no routed
   result of it exists (r26 tried it by hand, unrouted).

@@ -97,7 +97,7 @@ r14 was killed for want of memory beside the final's sign-off), the project's
 own scripts run after `signoff run` outside the lock, and `make release` runs
 the revisions one after the other.
 
-**Release 1.1: signed off on both revisions (r27), `make release` not yet ended.** Release 1.1 changes the released RTL by two
+**Release 1.1: signed off on both revisions and released (r27).** Release 1.1 changes the released RTL by two
 patches, which `make eco-src` applies in order to a copy in the build folder
 (`doc/plan.rst`, "Release 1.1"). `eco/credit20.patch` raises `CREDIT_INIT`
 from 16 to 20 in both revisions, so that one port and class takes two
@@ -121,7 +121,10 @@ here.
 Release 1.1 is signed off by run r27: one `make signoff SIGNOFF_ARGS=--record`
 of both revisions in a clean clone of 2fa3ef0 with an empty build folder and an
 empty home, nothing pulled while it ran, which exited 0 in 13,445 s
-(`runs/r27-release-1.1-signoff.rst`; figures in `runs/signoff.csv`):
+(`runs/r27-release-1.1-signoff.rst`; figures in `runs/signoff.csv`). `make
+release` then ended `SIGNOFF PASS pbr_decoder-1.1-base: 30 passed` and
+`SIGNOFF PASS pbr_decoder-1.1-final: 30 passed`, with every recorded figure
+equal:
 
 - **Base: `SIGNOFF PASS pbr_decoder-1.1-base: 29 passed`, and every own
   script passes.** Setup +6.7 ps at SS and hold +4.6 ps at FF, both modes,
@@ -174,8 +177,6 @@ that ECO.
 
 Open items and known weaknesses:
 
-- `make release` of release 1.1 (`signoff run --release` on each revision)
-  was started after r27 in the same clone and had not ended at this commit.
 - The post-route ECO's repair loads both corners, and its view of a hold path
   from an input port can read a few ps better than the fast corner alone,
   because `at_mean_arrival` picks its reference register over all loaded
@@ -276,7 +277,7 @@ exchanged and on one with an inverter upsized (`make base-unchanged-fault`).
 | version | commit | signed off by | date of that run |
 |---|---|---|---|---|
 | 1.0 | 571c2f0 | r15: `make signoff SIGNOFF_ARGS=--record` at fa75612 from an empty build folder, then `make release`; `SIGNOFF PASS` on both revisions (`runs/r15-release-run.rst`) | 2026-12-21 to 2026-12-22 |
-| 1.1 | not yet named: `make release` had not ended at this commit | r27 at 2fa3ef0 (`make signoff SIGNOFF_ARGS=--record` from a clean clone and an empty build folder): `SIGNOFF PASS` on both revisions with every own script passing (`runs/r27-release-1.1-signoff.rst`) | 2026-12-24 |
+| 1.1 | the commit that lands this row (see below) | r27: `make signoff SIGNOFF_ARGS=--record` at 2fa3ef0 from a clean clone and an empty build folder, then `make release`; `SIGNOFF PASS` on both revisions (`runs/r27-release-1.1-signoff.rst`) | 2026-12-24 |
 
 ## Using it
 

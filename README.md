@@ -84,6 +84,10 @@ Release 1.0 is commit 571c2f0, which lands the record of r15; between fa75612
 and it only the README, the integration notes and the files under `runs/`
 change. A tag `v1.0` was made on that commit in the working clone, but tags
 are not part of what lands, so the table below, not a tag, names each release.
+Release 1.1 is commit b4144dd, which lands the record of its release run r27
+(2fa3ef0); between 2fa3ef0 and it only the README, a note in `doc/plan.rst`
+("Layout"), `signoff/pending` (its last row removed) and the files under
+`runs/` change.
 `make` at commit 571c2f0 rebuilds release 1.0 from the released RTL; from
 release 1.1 on, `make` lays out the patched copy (below).
 On the machine of r13 to r15 every stage runs 1.7 to 2.3 times slower than on
@@ -277,7 +281,7 @@ exchanged and on one with an inverter upsized (`make base-unchanged-fault`).
 | version | commit | signed off by | date of that run |
 |---|---|---|---|---|
 | 1.0 | 571c2f0 | r15: `make signoff SIGNOFF_ARGS=--record` at fa75612 from an empty build folder, then `make release`; `SIGNOFF PASS` on both revisions (`runs/r15-release-run.rst`) | 2026-12-21 to 2026-12-22 |
-| 1.1 | the commit that lands this row (see below) | r27: `make signoff SIGNOFF_ARGS=--record` at 2fa3ef0 from a clean clone and an empty build folder, then `make release`; `SIGNOFF PASS` on both revisions (`runs/r27-release-1.1-signoff.rst`) | 2026-12-24 |
+| 1.1 | b4144dd | r27: `make signoff SIGNOFF_ARGS=--record` at 2fa3ef0 from a clean clone and an empty build folder, then `make release`; `SIGNOFF PASS` on both revisions (`runs/r27-release-1.1-signoff.rst`) | 2026-12-24 |
 
 ## Using it
 
